@@ -20,3 +20,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # drops the vias between them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# a macro that draws more than the core's M5 straps can carry gets its own
+# denser M5 stripes, joined to the M6 straps above
+if {[info exists ::env(MACRO_STRAP_PITCH)]} {
+  add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch $::env(MACRO_STRAP_PITCH) -offset 0.300
+  add_pdn_connect -grid macros -layers {M5 M6}
+}

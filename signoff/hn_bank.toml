@@ -48,3 +48,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chained after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["result_state[0]"]
+reason = "the bank forwards a snoop only when the way is unique or evicting, the two states with bit 1 set; bit 0 tells shared from invalid, which a lookup result does not need"

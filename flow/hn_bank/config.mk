@@ -7,6 +7,9 @@ include $(PROJECT_DIR)/flow/partition.mk
 export CORE_TARGET_UTILIZATION = 46
 export CORE_ASPECT = 2.5
 
+# the payload macro draws more than the core's M5 straps carry to it
+export MACRO_STRAP_PITCH = 1.08
+
 # pins on M5 across the long edges
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

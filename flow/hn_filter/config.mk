@@ -6,7 +6,9 @@ include $(PROJECT_DIR)/flow/partition.mk
 # floorplan: the macro row sets the width, the area the height
 export CORE_TARGET_UTILIZATION = 54
 export MACRO_PIN_CHANNEL = 18
-export MACRO_EDGE_GAP = 2
+# The lane nets of the north-row banks turn south beside the first macro
+# pair, so the west edge keeps 10 um of standard-cell rows for them.
+export MACRO_EDGE_GAP = 10
 
 # lane pins on two horizontal layers, one track apart
 export IO_PLACER_H = M4 M6
