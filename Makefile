@@ -368,6 +368,8 @@ gds: hn_slice-gds
 hn_slice-early: $(hn_slice_RESULTS)/3_place.odb
 	signoff run signoff/hn_slice.toml -j $(THREADS) --early $(hn_slice_RESULTS)/3_place.def --out $(BUILD)/signoff/early-hn_slice
 
+include flow/checks/checks.mk
+include tb/checks.mk
 include tests/ci.mk
 
 .PHONY: clean

@@ -1,0 +1,1 @@
+# own simulations beside the bench
