@@ -215,7 +215,7 @@ ci-faults: fault-check
 # (from the placed one while a partition is not yet routed): an abstract,
 # and Liberty of each corner written in a session of its own
 hn_bank_VIEW_STAGE := 6_final
-hn_filter_VIEW_STAGE := 3_place
+hn_filter_VIEW_STAGE := 6_final
 view_routed = $(filter 6_final,$($(1)_VIEW_STAGE))
 view_input = $($(1)_RESULTS)/$($(1)_VIEW_STAGE).$(if $(call view_routed,$(1)),def,odb)
 VIEW_CORNERS := slow typical fast
@@ -367,6 +367,17 @@ gds: hn_slice-gds
 # constraints and taps of the placed top, on the partitions' views
 hn_slice-early: $(hn_slice_RESULTS)/3_place.odb
 	signoff run signoff/hn_slice.toml -j $(THREADS) --early $(hn_slice_RESULTS)/3_place.def --out $(BUILD)/signoff/early-hn_slice
+
+# the whole sign-off from a clean checkout: every level to GDS and through
+# the command, partitions first, then the own checks and simulations. It
+# goes on after a failure and fails at the end.
+.PHONY: signoff
+signoff:
+	status=0; \
+	for target in hn_bank-signoff hn_filter-signoff hn_slice-signoff own-checks own-sims; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
 
 include flow/checks/checks.mk
 include tb/checks.mk
