@@ -48,3 +48,9 @@ define run_eqcheck
 	  echo "log_file: 'eqcheck.log'"; } > $(4)/job.yaml
 	cd $(4) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
+
+# four-state simulation with top $(1) of the files $(2) and plusargs $(3),
+# its log in $(4). The kit's cell models run without their specify blocks,
+# which hold only zero delays and make a netlist run some thirty times slower.
+SIM_THREADS ?= 4
+run_sim = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --top $(1) $(2) $(3) > $(4) 2>&1
