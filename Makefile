@@ -1,7 +1,7 @@
 PROJECT_DIR := $(CURDIR)
 export PROJECT_DIR
 BUILD := build
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 comma := ,
@@ -45,7 +45,7 @@ $(BUILD)/%.hash: FORCE
 
 # synthesis, each level on its own, the top with its partitions as black boxes
 define synth_level
-$(BUILD)/$(1)/synth.hash: $$($(1)_SOURCES) designs/$(1).json constraints/$(1)/func.sdc tools/synth.tcl tools/tools.mk
+$(BUILD)/$(1)/synth.hash: $$($(1)_SOURCES) designs/$(1).json constraints/$(1)/func.sdc tools/synth.tcl tools/synthesis.mk
 $(BUILD)/$(1)/synth.hash: HASH_WORDS = $$(SLOW_LIBS) $$($(1)_MACRO_LIBS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE)
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.hash
 	rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth
@@ -59,7 +59,8 @@ $(BUILD)/hn_slice/synth/hn_slice.v: SYNTH_DONT_USE = $(TOP_DONT_USE)
 
 # partition layout through detailed placement with ORFS. Each stage keeps its
 # database, and a DEF for the open tools.
-FLOW_SCRIPTS := $(filter-out flow/layout_image.tcl flow/write_def.tcl flow/write_netlist.tcl flow/checks/floorplan_check.tcl,$(wildcard flow/*.tcl flow/checks/*.tcl)) flow/partition.mk
+FLOW_SCRIPTS := $(filter-out flow/layout_image.tcl flow/write_def.tcl flow/write_netlist.tcl,$(wildcard flow/*.tcl)) \
+	$(addprefix flow/checks/,constraints.tcl macros.tcl supplies.tcl) flow/partition.mk
 
 define layout_level
 $(1)_WORK := $(PROJECT_DIR)/$(BUILD)/$(1)/orfs
