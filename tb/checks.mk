@@ -1,1 +1,100 @@
 # own simulations beside the bench
+OWN_SIMS := $(BUILD)/own_sims
+OWN_SIM_KEYS := scan_shift.hn_bank scan_shift.hn_filter scan_shift.hn_slice
+OWN_SIMS_STAGE ?= 6_final
+SIM_CELLS := $(OWN_SIMS)/cells.v
+SIM_MACROS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v
+OWN_SIMS_PENDING ?= signoff/pending
+hn_slice_PARTITIONS := hn_bank hn_filter
+
+stitch_report = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/scan_chains.txt
+
+# netlists at OWN_SIMS_STAGE: the final one as the flow wrote it, an earlier
+# one written from its database. Neither is a prerequisite, so that a check
+# never starts the flow.
+sim_netlist = $(if $(filter 6_final,$(OWN_SIMS_STAGE)),$($(1)_RESULTS)/6_final.v,$(OWN_SIMS)/netlists/$(1)_$(OWN_SIMS_STAGE).v)
+netlist_ready = $(if $(filter 6_final,$(OWN_SIMS_STAGE)),\
+  test -f $(call sim_netlist,$(1)) || { echo "$(1): no final netlist $(call sim_netlist,$(1))"; exit 1; },\
+  ODB=$($(1)_RESULTS)/$(OWN_SIMS_STAGE).odb NETLIST=$(call sim_netlist,$(1)) $(PNR_RUN) flow/write_netlist.tcl > $(basename $(call sim_netlist,$(1))).log 2>&1 \
+  || { echo "$(1): no netlist from $($(1)_RESULTS)/$(OWN_SIMS_STAGE).odb"; tail -3 $(basename $(call sim_netlist,$(1))).log; exit 1; })
+
+define sim_netlists
+	@mkdir -p $(OWN_SIMS)/netlists
+	@$(foreach level,$(1),$(call netlist_ready,$(level));) true
+endef
+
+# --netlist and --report options of the chain script, the level first
+chain_options = $(foreach level,$(1) $($(1)_PARTITIONS),--report=$(level)=$(call stitch_report,$(level))) \
+  $(join $(foreach level,$(1) $($(1)_PARTITIONS),--netlist=$(level)=),$(2))
+
+# kit models for every Vt, flops with a 10 ps clock-to-output delay
+$(SIM_CELLS): tb/scan/cell_models.py
+	@mkdir -p $(@D)
+	python3 tb/scan/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --clock-to-q-ps 10 $@
+
+# scan shift of level $(1) on the netlists $(2), the level's first, into $(3)
+define scan_shift
+	@mkdir -p $(3)
+	python3 tb/scan/chains.py $(call chain_options,$(1),$(2)) $(3)/chains.txt
+	@status=0; $(call run_sim,$(1)_scan_tb,$(SIM_CELLS) rtl/hn_pkg.sv $(2) $(SIM_MACROS) tb/scan/scan_shift.sv tb/scan/$(1)_scan_tb.sv,+chains=$(3)/chains.txt,$(3)/sim.log) || status=$$?; \
+	  grep -E '^scan chain|SCAN (PASS|FAIL)' $(3)/sim.log || tail -5 $(3)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(3)/sim.log
+endef
+
+define scan_check
+.PHONY: check-scan_shift.$(1)
+check-scan_shift.$(1): $(SIM_CELLS)
+	$$(call sim_netlists,$(1) $$($(1)_PARTITIONS))
+	$$(call scan_shift,$(1),$$(foreach level,$(1) $$($(1)_PARTITIONS),$$(call sim_netlist,$$(level))),$(OWN_SIMS)/scan/$(1))
+endef
+$(foreach level,hn_bank hn_filter hn_slice,$(eval $(call scan_check,$(level))))
+
+# every check above, each to the end whatever the others gave. A failing
+# check that signoff/pending lists is a listed miss; a passing one that it
+# still lists is a stale row, and fails.
+.PHONY: own-sims
+own-sims: $(SIM_CELLS)
+	@mkdir -p $(OWN_SIMS)/logs
+	@passed=0; failed=0; listed=0; \
+	for key in $(OWN_SIM_KEYS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory check-$$key > $(OWN_SIMS)/logs/$$key.log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  reason=$$(awk -v key=$$key '$$1 == key { $$1 = ""; sub(/^ +/, ""); print }' $(OWN_SIMS_PENDING)); \
+	  if [ $$verdict = pass ] && [ -z "$$reason" ]; then \
+	    passed=$$((passed + 1)); echo "PASS   $$key ($$seconds s)"; \
+	  elif [ $$verdict = pass ]; then \
+	    failed=$$((failed + 1)); echo "STALE  $$key ($$seconds s) passes, but $(OWN_SIMS_PENDING) still lists it"; \
+	  elif [ -n "$$reason" ]; then \
+	    listed=$$((listed + 1)); echo "MISS   $$key ($$seconds s), listed: $$reason"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL   $$key ($$seconds s), log $(OWN_SIMS)/logs/$$key.log"; \
+	    tail -n 12 $(OWN_SIMS)/logs/$$key.log | sed 's/^/       /'; \
+	  fi; \
+	done; \
+	echo "own sims: $$passed passed, $$failed failed, $$listed listed misses"; \
+	[ $$failed -eq 0 ]
+
+# each check on a bad input, which it must fail; the run goes through a
+# make of its own, whose failure is the expected outcome
+FAULT_SIMS := $(OWN_SIMS)/faults
+
+# $(1) fault, $(2) make target, $(3) message that must appear in its log
+define expect_sim_failure
+	if $(MAKE) --no-print-directory $(2) > $(FAULT_SIMS)/$(1).log 2>&1; then echo "$(1): passed a bad input"; exit 1; fi
+	grep -m1 "$(3)" $(FAULT_SIMS)/$(1).log > $(FAULT_SIMS)/$(1).seen || { echo "$(1): failed without '$(3)'"; tail -5 $(FAULT_SIMS)/$(1).log; exit 1; }
+	echo "$(1): failed as it must: $$(cat $(FAULT_SIMS)/$(1).seen)"
+endef
+
+.PHONY: own-sim-faults fault-scan_shift fault-scan_shift-run
+own-sim-faults: fault-scan_shift
+
+# a bank netlist whose chain leaves out one flop
+fault-scan_shift: $(SIM_CELLS)
+	$(call sim_netlists,hn_bank)
+	@rm -rf $(FAULT_SIMS)/scan_shift && mkdir -p $(FAULT_SIMS)/scan_shift
+	python3 tb/scan/skip_flop.py $(call sim_netlist,hn_bank) $(FAULT_SIMS)/scan_shift/hn_bank.v
+	$(call expect_sim_failure,fault_scan_shift,fault-scan_shift-run,flops expected)
+
+fault-scan_shift-run:
+	$(call scan_shift,hn_bank,$(FAULT_SIMS)/scan_shift/hn_bank.v,$(FAULT_SIMS)/scan_shift)

@@ -1,0 +1,26 @@
+`timescale 1ns / 1ps
+
+module hn_filter_scan_tb;
+  import hn_pkg::*;
+
+  logic clk;
+  logic scan_en;
+  logic [FILTER_CHAINS-1:0] scan_in;
+  logic [FILTER_CHAINS-1:0] scan_out;
+
+  scan_shift #(.CHAINS(FILTER_CHAINS)) u_shift (
+    .clock    (clk),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  hn_filter dut (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .scan_en  (scan_en),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+endmodule
