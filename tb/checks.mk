@@ -1,6 +1,6 @@
 # own simulations beside the bench
 OWN_SIMS := $(BUILD)/own_sims
-OWN_SIM_KEYS := scan_shift.hn_bank scan_shift.hn_filter scan_shift.hn_slice
+OWN_SIM_KEYS := scan_shift.hn_bank scan_shift.hn_filter scan_shift.hn_slice reset_x.rtl reset_x.netlist
 OWN_SIMS_STAGE ?= 6_final
 SIM_CELLS := $(OWN_SIMS)/cells.v
 SIM_MACROS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v
@@ -49,6 +49,29 @@ check-scan_shift.$(1): $(SIM_CELLS)
 endef
 $(foreach level,hn_bank hn_filter hn_slice,$(eval $(call scan_check,$(level))))
 
+# the slice from X: both resets held with idle inputs and running clocks, on
+# the files $(1) into $(2); a second run with the clock gate model $(3), which
+# keeps a clock off while its gate's enable is not 1, stands for every
+# functional enable low in reset
+define reset_x
+	@mkdir -p $(2); failed=0; \
+	for run in kit_gates $(if $(3),gates_off); do \
+	  status=0; \
+	  $(call run_sim,hn_slice_reset_tb,$$([ $$run = kit_gates ] && echo $(SIM_CELLS) || echo $(3)) $(1) $(SIM_MACROS) tb/reset/hn_slice_reset_tb.sv,,$(2)/$$run.log) || status=$$?; \
+	  echo "$$run:"; grep -E '^reset|RESET (PASS|FAIL)' $(2)/$$run.log || tail -5 $(2)/$$run.log; \
+	  [ $$status -eq 0 ] && grep -q '^RESET PASS' $(2)/$$run.log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+endef
+
+.PHONY: check-reset_x.rtl check-reset_x.netlist
+check-reset_x.rtl: $(SIM_CELLS)
+	$(call reset_x,$(hn_slice_SOURCES),$(OWN_SIMS)/reset/rtl,tb/reset/clock_gate_off.v)
+
+check-reset_x.netlist: $(SIM_CELLS)
+	$(call sim_netlists,hn_slice hn_bank hn_filter)
+	$(call reset_x,rtl/hn_pkg.sv $(foreach level,hn_slice hn_bank hn_filter,$(call sim_netlist,$(level))),$(OWN_SIMS)/reset/netlist)
+
 # every check above, each to the end whatever the others gave. A failing
 # check that signoff/pending lists is a listed miss; a passing one that it
 # still lists is a stale row, and fails.
@@ -86,8 +109,9 @@ define expect_sim_failure
 	echo "$(1): failed as it must: $$(cat $(FAULT_SIMS)/$(1).seen)"
 endef
 
-.PHONY: own-sim-faults fault-scan_shift fault-scan_shift-run
-own-sim-faults: fault-scan_shift
+.PHONY: own-sim-faults fault-scan_shift fault-reset_x.rtl fault-reset_x.netlist
+.PHONY: fault-scan_shift-run fault-reset_x.rtl-run fault-reset_x.netlist-run
+own-sim-faults: fault-scan_shift fault-reset_x.rtl fault-reset_x.netlist
 
 # a bank netlist whose chain leaves out one flop
 fault-scan_shift: $(SIM_CELLS)
@@ -98,3 +122,32 @@ fault-scan_shift: $(SIM_CELLS)
 
 fault-scan_shift-run:
 	$(call scan_shift,hn_bank,$(FAULT_SIMS)/scan_shift/hn_bank.v,$(FAULT_SIMS)/scan_shift)
+
+# the RTL with the reset of reg_err removed, and the RTL with the reset term
+# taken out of the enable of the bank entry groups' clock gates
+define fault_rtl
+	@rm -rf $(FAULT_SIMS)/$(1) && mkdir -p $(FAULT_SIMS)/$(1)/rtl
+	cp $(hn_slice_SOURCES) $(FAULT_SIMS)/$(1)/rtl/
+	sed -i "$(3)" $(FAULT_SIMS)/$(1)/rtl/$(2)
+	cmp -s rtl/$(2) $(FAULT_SIMS)/$(1)/rtl/$(2) && { echo "$(1): $(2) unchanged"; exit 1; } || true
+endef
+
+fault-reset_x.rtl: $(SIM_CELLS)
+	$(call fault_rtl,output_reset,hn_regs_port.sv,0$(comma)/reg_err <= 1'b0;/{//d})
+	$(call expect_sim_failure,fault_reset_x.rtl,fault-reset_x.rtl-run FAULT_RTL=output_reset,reg_err unknown)
+	$(call fault_rtl,gate_reset,hn_bank.sv,s/ || !rst_n_q//)
+	$(call expect_sim_failure,fault_reset_x.rtl_gate,fault-reset_x.rtl-run FAULT_RTL=gate_reset,FAIL ERROR reads)
+
+fault-reset_x.rtl-run:
+	$(call reset_x,$(addprefix $(FAULT_SIMS)/$(FAULT_RTL)/,$(hn_slice_SOURCES)),$(FAULT_SIMS)/$(FAULT_RTL)/run,tb/reset/clock_gate_off.v)
+
+# a top netlist whose NODE_CONFIG clock gate is held off, as a gate without
+# the reset term in its enable is while the register is idle
+fault-reset_x.netlist: $(SIM_CELLS)
+	$(call sim_netlists,hn_slice hn_bank hn_filter)
+	@rm -rf $(FAULT_SIMS)/reset_netlist && mkdir -p $(FAULT_SIMS)/reset_netlist
+	python3 tb/reset/hold_gate.py $(call sim_netlist,hn_slice) u_regs.u_config_gate.u_icg $(FAULT_SIMS)/reset_netlist/hn_slice.v
+	$(call expect_sim_failure,fault_reset_x.netlist,fault-reset_x.netlist-run,NODE_CONFIG reads)
+
+fault-reset_x.netlist-run:
+	$(call reset_x,rtl/hn_pkg.sv $(FAULT_SIMS)/reset_netlist/hn_slice.v $(call sim_netlist,hn_bank) $(call sim_netlist,hn_filter),$(FAULT_SIMS)/reset_netlist/run)
