@@ -1,12 +1,14 @@
 # own simulations beside the bench
 OWN_SIMS := $(BUILD)/own_sims
-OWN_SIM_KEYS := scan_shift.hn_bank scan_shift.hn_filter scan_shift.hn_slice reset_x.rtl reset_x.netlist
+OWN_SIM_KEYS := scan_shift.hn_bank scan_shift.hn_filter scan_shift.hn_slice reset_x.rtl reset_x.netlist latency
 OWN_SIMS_STAGE ?= 6_final
 SIM_CELLS := $(OWN_SIMS)/cells.v
 SIM_MACROS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v
+LATENCY_LIMIT := 16
 OWN_SIMS_PENDING ?= signoff/pending
 hn_slice_PARTITIONS := hn_bank hn_filter
 
+design_field = $(shell python3 -c 'import functools, json, sys; value = functools.reduce(lambda value, key: value[int(key)] if isinstance(value, list) else value[key], sys.argv[2:], json.load(open(sys.argv[1]))); print(" ".join(value) if isinstance(value, list) else value)' designs/$(1).json $(2))
 stitch_report = $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/scan_chains.txt
 
 # netlists at OWN_SIMS_STAGE: the final one as the flow wrote it, an earlier
@@ -72,6 +74,21 @@ check-reset_x.netlist: $(SIM_CELLS)
 	$(call sim_netlists,hn_slice hn_bank hn_filter)
 	$(call reset_x,rtl/hn_pkg.sv $(foreach level,hn_slice hn_bank hn_filter,$(call sim_netlist,$(level))),$(OWN_SIMS)/reset/netlist)
 
+# the bench's latency run on the RTL, judged by its figure against the
+# specification's bound
+judge_latency = awk '/^FIGURE latency_cycles_max / { count++; value = $$3 } \
+  END { if (count != 1 || value !~ /^[0-9]+$$/) { print "latency: no single figure latency_cycles_max in $(1)"; exit 1 } \
+        print "latency: " value " cycles from capture to the first snoop or memory read, limit $(LATENCY_LIMIT)"; \
+        if (value + 0 > $(LATENCY_LIMIT)) exit 1 }' $(1)
+
+.PHONY: check-latency
+check-latency: $(SIM_CELLS)
+	@mkdir -p $(OWN_SIMS)/latency
+	@status=0; $(call run_sim,$(call design_field,hn_slice,bench top),$(SIM_CELLS) $(hn_slice_SOURCES) $(SIM_MACROS) $(call design_field,hn_slice,bench files),\
+	  +test=latency +period_ns=$(call design_field,hn_slice,clocks 0 period_ns),$(OWN_SIMS)/latency/bench.log) || status=$$?; \
+	  grep -E '^bench: bank|BENCH (PASS|FAIL)' $(OWN_SIMS)/latency/bench.log; \
+	  $(call judge_latency,$(OWN_SIMS)/latency/bench.log) && [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(OWN_SIMS)/latency/bench.log
+
 # every check above, each to the end whatever the others gave. A failing
 # check that signoff/pending lists is a listed miss; a passing one that it
 # still lists is a stale row, and fails.
@@ -109,9 +126,9 @@ define expect_sim_failure
 	echo "$(1): failed as it must: $$(cat $(FAULT_SIMS)/$(1).seen)"
 endef
 
-.PHONY: own-sim-faults fault-scan_shift fault-reset_x.rtl fault-reset_x.netlist
-.PHONY: fault-scan_shift-run fault-reset_x.rtl-run fault-reset_x.netlist-run
-own-sim-faults: fault-scan_shift fault-reset_x.rtl fault-reset_x.netlist
+.PHONY: own-sim-faults fault-scan_shift fault-reset_x.rtl fault-reset_x.netlist fault-latency
+.PHONY: fault-scan_shift-run fault-reset_x.rtl-run fault-reset_x.netlist-run fault-latency-judge
+own-sim-faults: fault-scan_shift fault-reset_x.rtl fault-reset_x.netlist fault-latency
 
 # a bank netlist whose chain leaves out one flop
 fault-scan_shift: $(SIM_CELLS)
@@ -151,3 +168,13 @@ fault-reset_x.netlist: $(SIM_CELLS)
 
 fault-reset_x.netlist-run:
 	$(call reset_x,rtl/hn_pkg.sv $(FAULT_SIMS)/reset_netlist/hn_slice.v $(call sim_netlist,hn_bank) $(call sim_netlist,hn_filter),$(FAULT_SIMS)/reset_netlist/run)
+
+# a copy of the latency run's log that reports 17 cycles
+fault-latency:
+	test -f $(OWN_SIMS)/latency/bench.log || $(MAKE) --no-print-directory check-latency
+	@mkdir -p $(FAULT_SIMS)
+	sed 's/^FIGURE latency_cycles_max .*/FIGURE latency_cycles_max 17/' $(OWN_SIMS)/latency/bench.log > $(FAULT_SIMS)/latency_bench.log
+	$(call expect_sim_failure,fault_latency,fault-latency-judge,limit $(LATENCY_LIMIT))
+
+fault-latency-judge:
+	@$(call judge_latency,$(FAULT_SIMS)/latency_bench.log)
