@@ -252,7 +252,7 @@ $(foreach level,hn_bank hn_filter,$(eval $(call partition_views,$(level))))
 hn_slice_WORK := $(PROJECT_DIR)/$(BUILD)/hn_slice/orfs
 hn_slice_RESULTS := $(BUILD)/hn_slice/orfs/results/asap7/hn_slice/base
 hn_slice_FINISH := flow/hn_slice/stages.mk flow/hn_slice/clock_tree_prepare.tcl flow/hn_slice/final_report.tcl
-hn_slice_FLOW := $(filter-out flow/hn_slice/check.tcl flow/hn_slice/channels.tcl flow/hn_slice/image.tcl flow/hn_slice/timing.tcl $(hn_slice_FINISH),$(wildcard flow/hn_slice/*))
+hn_slice_FLOW := $(filter-out flow/hn_slice/bump_sources.py flow/hn_slice/check.tcl flow/hn_slice/channels.tcl flow/hn_slice/image.tcl flow/hn_slice/timing.tcl $(hn_slice_FINISH),$(wildcard flow/hn_slice/*))
 hn_slice_VIEWS := $(foreach level,hn_bank hn_filter,$(BUILD)/views/$(level)/$(level).lef $(BUILD)/views/$(level)/$(level)_slow.lib $(BUILD)/views/$(level)/$(level)_fast.lib)
 
 $(BUILD)/hn_slice/floorplan.hash: $(BUILD)/hn_slice/synth/hn_slice.v constraints/hn_slice/func.sdc $(hn_slice_FLOW) $(FLOW_SCRIPTS) $(hn_slice_VIEWS)
@@ -351,6 +351,11 @@ $(hn_slice_RESULTS)/6_final.gds: $(hn_slice_RESULTS)/6_final.def $(foreach level
 $(BUILD)/hn_slice/hn_slice_routed.png: $(hn_slice_RESULTS)/6_final.def flow/hn_slice/image.tcl
 	MACRO_LEFS="$(filter %.lef,$(hn_slice_VIEWS))" DEF=$< IMAGE=$@ FLOW_HOME=$(FLOW_HOME) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/hn_slice/image.tcl > $(@:.png=.log) 2>&1
+
+# the top's bumps as sign-off's power sources, from the floorplan's list
+hn_slice-bumps: $(hn_slice_RESULTS)/2_floorplan.odb flow/hn_slice/bump_sources.py
+	python3 flow/hn_slice/bump_sources.py $(hn_slice_WORK)/reports/asap7/hn_slice/base/bumps.txt signoff/hn_slice.bumps.toml
+.PHONY: hn_slice-bumps
 
 # the whole sign-off of the routed top, after the partitions' own
 hn_slice-signoff: $(hn_slice_RESULTS)/6_final.gds
