@@ -380,6 +380,110 @@ behind an Evict, which must not take the way that the Evict frees. The instant
 at which a way is freed is not seen at the ports, so a new miss that is not
 linked behind the freeing request may take the way without a fault.
 
+Scan shift and four-state simulations
+-------------------------------------
+
+The bench holds ``scan_en`` low, and sign-off runs it in two states. Three
+further simulations run beside it in four states, on the kit's cell models
+where they take netlists. ``make own-sims`` runs them all and ends with the
+counts, ``make check-KEY`` runs one, and ``make own-sim-faults`` shows each of
+them failing on a bad input. A run that fails while its key stands in the
+pending list of sign-off is a listed miss, and a run that passes while its key
+is still listed fails.
+
+Scan shift
+~~~~~~~~~~
+
+Each level's final netlist shifts with ``scan_en`` high, the resets released,
+and ``clk`` and ``mgmt_clk`` both at the 10 ns shift clock. The top runs with
+the partitions' final netlists, so each of its 33 chains passes through the
+partition that holds it. Every chain is fed zeros for the length of the
+longest chain and eight cycles more, then a single one, then 0011 repeated.
+Each ``scan_out`` must give the stream back after exactly the chain's length,
+inverted when the chain holds an odd count of flip-flops and inverters, since
+``SDFHx`` passes SI to QN inverted. Any other bit, including an unknown one,
+fails the chain.
+
+The chain lengths come from the report that the stitch step writes, so a
+netlist whose chain has lost or gained a flip-flop fails. The netlist is
+traced only for the inverters that repair placed on a chain and for the
+partition chain that a top chain passes. In the cell models the flip-flop
+outputs change 10 ps after the clock edge, so that a flip-flop deeper in a
+clock tree without delays cannot take its neighbour's new value.
+
+Reset from unknown state
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice starts with every register and macro word unknown. Both resets are
+held for eight ``mgmt_clk`` cycles with all inputs idle and both clocks
+running, and are released together between edges.
+
+==============================================  ==================================================
+Check                                           When
+==============================================  ==================================================
+Every CHI ``lcrdv`` and ``flitv`` low           from the fourth ``clk`` edge of the reset
+``reg_ack`` low and ``reg_err`` known           from the second ``mgmt_clk`` edge of the reset
+Every CHI ``lcrdv`` and ``flitv`` known         at every ``clk`` cycle after the reset
+``reg_ack`` and ``reg_err`` known               at every ``mgmt_clk`` cycle after the reset
+Eight credits on each inbound channel           within 600 ``clk`` cycles of the release
+Every register at its reset value               read after those cycles, with ``STATUS`` at 1
+==============================================  ==================================================
+
+The RTL runs twice, once with the kit's clock gate and once with a gate that
+keeps its clock off while its enable is not 1. The second run stands for
+every functional enable low in reset, as finding DR-12 of *Design review*
+asks. With the kit's gate an unknown enable gives unknown clock edges, at
+which RTL registers still take their reset values, so a gate whose enable
+lacked the reset term would pass the first run alone. The final netlists run
+with the kit's gate only, since their flip-flops go unknown at an unknown
+clock edge.
+
+Latency
+~~~~~~~
+
+The bench's ``+test=latency`` runs on the RTL, and its ``latency_cycles_max``
+must be printed once and be at most 16 cycles (*Interface of the slice*,
+section *Latency*).
+
+Results
+~~~~~~~
+
+The results below were made by the checks at commit 9d0efd1, on the final
+netlists of all three levels. No chain holds an inverter outside its
+flip-flops.
+
+========================  ==============================  ============================================
+Key                       Input                           Result
+========================  ==============================  ============================================
+``scan_shift.hn_bank``    final netlist of ``hn_bank``    5 chains of 1,158 and 1,159 flip-flops pass
+                                                          in 2,367 cycles
+``scan_shift.hn_filter``  final netlist of ``hn_filter``  6 chains of 1,215 and 1,216 flip-flops pass
+                                                          in 2,481 cycles
+``scan_shift.hn_slice``   final netlists of all levels    33 chains pass in 2,481 cycles: 26 through
+                                                          the partitions as above, the six ``clk``
+                                                          chains of 1,148 and 1,149 flip-flops and the
+                                                          ``mgmt_clk`` chain of 89
+``reset_x.rtl``           RTL, both clock gate models     pass, 8 credits on each inbound channel
+``reset_x.netlist``       final netlists of all levels    pass, 8 credits on each inbound channel
+``latency``               RTL                             13 cycles in every bank
+========================  ==============================  ============================================
+
+Each check fails on a bad input, as ``make own-sim-faults`` shows.
+
+======================  =========================================  ===========================================
+Key                     Bad input                                  Failure
+======================  =========================================  ===========================================
+``scan_shift.hn_bank``  a bank netlist in which one flip-flop of   chain 0: 1,158 flip-flops expected,
+                        chain 0 takes the SI of the one before it  marker after 1,157
+``reset_x.rtl``         the RTL without the reset of ``reg_err``   ``reg_ack`` or ``reg_err`` unknown in reset
+``reset_x.rtl``         the RTL without the reset term in the      ``ERROR`` reads ``0000000X`` with the gate
+                        enable of the bank entry groups' clock     that keeps its clock off, while the run
+                        gates                                      with the kit's gate passes
+``reset_x.netlist``     the top netlist with the enable of the     ``NODE_CONFIG`` reads ``0000XxXx``
+                        ``NODE_CONFIG`` clock gate tied low
+``latency``             the run's log with a figure of 17          17 cycles, limit 16
+======================  =========================================  ===========================================
+
 Not covered
 -----------
 
