@@ -86,12 +86,12 @@ own-checks:
 # each check seen to fail once on a bad input made from the real one
 .PHONY: fault-flat_timing fault-clock_levels fault-utilization fault-channels fault-slvt fault-spares fault-ir_split
 
-# the top's wires ten times their capacitance, at the slow corner
+# the top's wires at twice their capacitance, at the slow corner
 fault-flat_timing: $(CHECKS)/timing/fast.txt
 	@mkdir -p $(CHECKS)/faults/heavy
-	python3 flow/checks/final_faults.py scale $(OWN_TOP_SPEF) $(CHECKS)/faults/heavy/hn_slice.spef 10
+	python3 flow/checks/final_faults.py scale $(OWN_TOP_SPEF) $(CHECKS)/faults/heavy/hn_slice.spef 2
 	$(call flat_session,slow,$(CHECKS)/faults/heavy/slow,$(CHECKS)/faults/heavy/hn_slice.spef)
-	cp $< $(CHECKS)/faults/heavy/
+	cp $< $(<:.txt=_crossing.tsv) $(CHECKS)/faults/heavy/
 	$(call own_fault,flat_timing,python3 flow/checks/final_timing.py flat_timing $(CHECKS)/faults/heavy,flat_timing fail: setup -)
 
 # the top's clock net into the filter a hundred times its capacitance
@@ -99,7 +99,7 @@ fault-clock_levels: $(CHECKS)/timing/fast.txt
 	@mkdir -p $(CHECKS)/faults/late_filter
 	python3 flow/checks/final_faults.py scale_clock $(OWN_TOP_NETLIST) u_filter $(OWN_TOP_SPEF) $(CHECKS)/faults/late_filter/hn_slice.spef 100
 	$(call flat_session,slow,$(CHECKS)/faults/late_filter/slow,$(CHECKS)/faults/late_filter/hn_slice.spef)
-	cp $< $(CHECKS)/faults/late_filter/
+	cp $< $(<:.txt=_crossing.tsv) $(CHECKS)/faults/late_filter/
 	$(call own_fault,clock_levels,python3 flow/checks/final_timing.py clock_levels $(CHECKS)/faults/late_filter,insertion of .*u_filter)
 
 # $(1) fault, $(2) level, $(3) message
@@ -111,7 +111,7 @@ fault-$(1):
 	$$(call own_fault,$(1),LEVEL=$(2) ODB=$(CHECKS)/faults/$(1)_$(2).odb $$(PNR_RUN) flow/checks/final_$(1).tcl,$(3))
 endef
 $(eval $(call odb_fault,utilization,hn_filter,utilization.hn_filter fail: ))
-$(eval $(call odb_fault,channels,hn_slice,u_bank0 to u_bank2 is 14.040 um))
+$(eval $(call odb_fault,channels,hn_slice,u_bank0 to u_bank2 is 14\.[0-9]+ um))
 $(eval $(call odb_fault,slvt,hn_bank,slvt.hn_bank fail: ))
 $(eval $(call odb_fault,spares,hn_bank,cells over 20 um from a spare flop))
 

@@ -5,15 +5,16 @@ LEVELS = ["u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_filter"]
 CORNERS = {"slow": "SS", "fast": "FF"}
 
 
-def read_figures(path):
+def read_figures(folder, corner):
     figures = {"insertion": {}}
-    for line in Path(path).read_text().splitlines():
+    for line in (folder / f"{corner}.txt").read_text().splitlines():
         name, _, value = line.partition(" ")
         if name == "insertion":
             level, count, mean, low, high = value.split()
             figures["insertion"][level] = (int(count), float(mean), float(low), float(high))
         else:
             figures[name] = value
+    figures["skews"] = [float(line.split("\t")[0]) for line in (folder / f"{corner}_crossing.tsv").read_text().splitlines()]
     return figures
 
 
@@ -45,6 +46,9 @@ def clock_levels(corners):
         farthest = max(offsets, key=lambda level: abs(offsets[level]))
         paths = int(figures["crossing_paths"])
         skew = float(figures["crossing_skew_ps"])
+        over = sum(abs(value) > bound for value in figures["skews"])
+        if len(figures["skews"]) != paths:
+            raise ValueError(f"{len(figures['skews'])} crossing skews listed at {corner}, {paths} counted")
         name = CORNERS[corner]
         parts.append(f"{name}: top {top:.1f} ps, {farthest} {offsets[farthest]:+.1f} ps from it, "
                      f"crossing skew {skew:+.1f} ps over {paths} paths ({figures['crossing_skew_pair']})")
@@ -52,8 +56,8 @@ def clock_levels(corners):
             faults.append(f"insertion of {', '.join(far)} ps from the top's at {name}")
         if paths == 0:
             faults.append(f"no crossing path timed at {name}")
-        if abs(skew) > bound:
-            faults.append(f"crossing skew {skew:+.1f} ps at {name}")
+        if over:
+            faults.append(f"{over} crossing paths with skew over the bound at {name}, the worst {skew:+.1f} ps")
     text = "; ".join(parts) + f"; bound {bound:.1f} ps"
     return bool(faults), (", ".join(faults) + "; " if faults else "") + text
 
@@ -61,7 +65,7 @@ def clock_levels(corners):
 def main():
     key, folder = sys.argv[1], Path(sys.argv[2])
     try:
-        corners = {corner: read_figures(folder / f"{corner}.txt") for corner in CORNERS}
+        corners = {corner: read_figures(folder, corner) for corner in CORNERS}
         failed, text = {"flat_timing": flat_timing, "clock_levels": clock_levels}[key](corners)
     except (OSError, KeyError, ValueError) as error:
         print(f"{key} fail: figures unreadable ({error})")

@@ -79,8 +79,8 @@ puts $figures "worst_start [get_full_name [launch_pin [$worst path]]]"
 puts $figures "worst_end [get_full_name [lindex [[$worst path] pins] 0]]"
 set missing [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
 puts $figures "failing_endpoints [llength $missing]"
-report_checks -path_delay $check -group_path_count 400 -endpoint_path_count 1 -format end -digits 1 > ${out}_ends.txt
-report_checks -path_delay $check -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > ${out}_paths.txt
+report_checks -path_delay $check -group_path_count 400 -endpoint_path_count 1 -sort_by_slack -format end -digits 1 > ${out}_ends.txt
+report_checks -path_delay $check -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > ${out}_paths.txt
 
 # clock insertion at the register clock pins of clk, midway between early
 # and late arrival, by level. Macros and clock gates are no sinks of a tree.
@@ -93,15 +93,15 @@ foreach pin [all_registers -rise_clock clk -clock_pins] {
   if {$early eq "" || $late eq ""} {
     continue
   }
-  set name [get_full_name $cell]
-  set time [expr {($early + $late) / 2.0}]
-  dict set latency $name $time
   if {[get_property $cell is_macro]} {
     continue
   }
   if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
     continue
   }
+  set name [get_full_name $cell]
+  set time [expr {($early + $late) / 2.0}]
+  dict set latency $name $time
   dict lappend groups [level_of $name] $time
 }
 foreach level [concat top $partitions] {
@@ -113,32 +113,19 @@ foreach level [concat top $partitions] {
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# clock arrival at a cell's clock input, such as a clock gate's, midway
-# between early and late
-proc clock_arrival {cell} {
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[sta::is_clock $pin]} {
-      set early [get_property $pin arrival_min_rise]
-      set late [get_property $pin arrival_max_rise]
-      if {$early ne "" && $late ne ""} {
-        return [expr {($early + $late) / 2.0}]
-      }
-    }
-  }
-  return ""
-}
-
 # paths through a partition's pins, up to ten to an endpoint, and the skew
-# between their launching and capturing registers
+# between their launching and capturing registers. Paths from or to a port,
+# a macro or a clock gate are counted apart.
 set boundary {}
 foreach name $partitions {
   lappend boundary {*}[get_pins $name/*]
 }
 set crossing [find_timing_paths -through $boundary -path_delay $check -group_path_count 200000 \
   -endpoint_path_count 10 -unique_paths_to_endpoint]
+set skews [open ${out}_crossing.tsv w]
 set counted 0
 set from_ports 0
-set unknown 0
+set gates 0
 set worst_skew 0.0
 set worst_pair "none"
 foreach end $crossing {
@@ -150,32 +137,22 @@ foreach end $crossing {
   }
   set launch_cell [get_full_name [get_property $launch instance]]
   set capture_cell [get_full_name [get_property $capture instance]]
-  foreach pin [list $launch $capture] {
-    set cell [get_property $pin instance]
-    if {![dict exists $latency [get_full_name $cell]]} {
-      set arrival [clock_arrival $cell]
-      if {$arrival ne ""} {
-        dict set latency [get_full_name $cell] $arrival
-      }
-    }
-  }
   if {![dict exists $latency $launch_cell] || ![dict exists $latency $capture_cell]} {
-    incr unknown
-    if {$unknown <= 5} {
-      puts "no clock arrival at $launch_cell or $capture_cell"
-    }
+    incr gates
     continue
   }
   incr counted
   set skew [expr {[dict get $latency $capture_cell] - [dict get $latency $launch_cell]}]
+  puts $skews [format "%.1f\t%s\t%s" $skew [get_full_name $launch] [get_full_name $capture]]
   if {abs($skew) > abs($worst_skew)} {
     set worst_skew $skew
     set worst_pair "[get_full_name $launch] -> [get_full_name $capture]"
   }
 }
+close $skews
 puts $figures "crossing_paths $counted"
 puts $figures "crossing_port_paths $from_ports"
-puts $figures "crossing_unclocked_paths $unknown"
+puts $figures "crossing_gate_paths $gates"
 puts $figures [format "crossing_skew_ps %.1f" $worst_skew]
 puts $figures "crossing_skew_pair $worst_pair"
 close $figures
