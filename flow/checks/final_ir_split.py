@@ -36,24 +36,28 @@ def drops(folder):
 
 
 def main():
-    top_folder, partition_folders = sys.argv[1], sys.argv[2:]
-    try:
-        top, top_drops = drops(top_folder)
-        partitions = [drops(folder) for folder in partition_folders]
-        parts = []
-        faults = []
-        for rail in ("VDD", "VSS"):
-            levels = [(top, top_drops)] + partitions
-            if lacking := [name for name, found in levels if rail not in found]:
-                raise ValueError(f"no drop on {rail} in {', '.join(lacking)}")
-            worst, worst_drops = max(partitions, key=lambda entry: entry[1][rail])
-            total = top_drops[rail] + worst_drops[rail]
-            parts.append(f"{rail} {total:.3f}% ({top} {top_drops[rail]:.3f}% + {worst} {worst_drops[rail]:.3f}%)")
-            if total > LIMIT_PCT:
-                faults.append(f"{rail} drop {total:.3f}%")
-    except (OSError, KeyError, ValueError) as error:
-        print(f"ir_split fail: {error}")
+    levels = []
+    errors = []
+    for folder in sys.argv[1:]:
+        try:
+            levels.append(drops(folder))
+        except (OSError, KeyError, ValueError) as error:
+            errors.append(str(error))
+    if errors:
+        print(f"ir_split fail: {'; '.join(errors)}")
         return 1
+    (top, top_drops), partitions = levels[0], levels[1:]
+    parts = []
+    faults = []
+    for rail in ("VDD", "VSS"):
+        if lacking := [name for name, found in levels if rail not in found]:
+            print(f"ir_split fail: no drop on {rail} in {', '.join(lacking)}")
+            return 1
+        worst, worst_drops = max(partitions, key=lambda entry: entry[1][rail])
+        total = top_drops[rail] + worst_drops[rail]
+        parts.append(f"{rail} {total:.3f}% ({top} {top_drops[rail]:.3f}% + {worst} {worst_drops[rail]:.3f}%)")
+        if total > LIMIT_PCT:
+            faults.append(f"{rail} drop {total:.3f}%")
     text = ", ".join(parts) + f", limit {LIMIT_PCT:g}% a rail"
     if faults:
         print(f"ir_split fail: {', '.join(faults)}; {text}")

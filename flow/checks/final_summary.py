@@ -19,7 +19,7 @@ def own_rows(pending, keys):
 def main():
     folder, pending, keys = Path(sys.argv[1]), sys.argv[2], sys.argv[3:]
     rows = own_rows(pending, keys)
-    counts = {"pass": 0, "listed": 0, "fail": 0, "stale": 0}
+    counts = {"pass": 0, "listed": 0, "fail": 0}
     for key in keys:
         result = folder / f"{key}.txt"
         line = result.read_text().strip() if result.is_file() else ""
@@ -27,23 +27,22 @@ def main():
             line = f"{key} fail: no result line in {result}"
         passed = line.startswith(f"{key} pass: ")
         if passed and key in rows:
-            counts["stale"] += 1
-            print(f"STALE  {line}\n       the row {key} of {pending} stands for a miss that is gone: remove it")
+            counts["fail"] += 1
+            print(f"STALE  {line}\n       passes, but {pending} still lists it")
         elif passed:
             counts["pass"] += 1
             print(f"PASS   {line}")
         elif key in rows:
             counts["listed"] += 1
-            print(f"LISTED {line}\n       pending: {rows[key]}")
+            print(f"MISS   {line}\n       listed: {rows[key]}")
         else:
             counts["fail"] += 1
             print(f"FAIL   {line}")
     for key in sorted(rows.keys() - set(keys)):
-        counts["stale"] += 1
-        print(f"STALE  the row {key} of {pending} names no own check")
-    print(f"own checks: {counts['pass']} passed, {counts['listed']} listed misses, "
-          f"{counts['fail']} failed, {counts['stale']} stale rows")
-    return 1 if counts["fail"] or counts["stale"] else 0
+        counts["fail"] += 1
+        print(f"STALE  {key}: {pending} lists it, but no own check has that key")
+    print(f"own checks: {counts['pass']} passed, {counts['fail']} failed, {counts['listed']} listed misses")
+    return 1 if counts["fail"] else 0
 
 
 if __name__ == "__main__":
