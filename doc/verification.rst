@@ -491,3 +491,99 @@ Filter parity errors and ``ERROR.LOST_UPDATE`` cannot be caused from the
 ports, so the bench only checks that ``PARITY_LOG`` and those bits read zero.
 Scan is not exercised; ``scan_en`` is held low. The A1 stepping is not
 simulated by this bench.
+
+Own checks on the layouts
+-------------------------
+
+The final layouts are judged by the sign-off command at each level, and by
+the checks below for the targets that it does not measure. ``make
+own-checks`` runs them all, goes on past a failure and ends with the
+counts. Each check writes one line, ``KEY pass: ...`` or ``KEY fail: ...``,
+to ``build/checks/KEY.txt``. A check that ends without that line, or cannot
+read its input, fails. A failing check whose key stands in the pending list
+of sign-off (keys without a colon) is a listed miss, and a passing check
+whose key is still listed fails as a stale row.
+
+================  ===================  ==========================================================
+Key               Levels               Rule
+================  ===================  ==========================================================
+``flat_timing``   all, flat            Worst setup slack at SS and worst hold slack at FF are
+                                       not negative.
+``clock_levels``  all, flat            At SS and FF, the mean clock insertion of each partition
+                                       instance lies within 5% of the period (55.6 ps) of that
+                                       of the top's own registers, and so does the skew between
+                                       the two registers of every path through a partition pin.
+``utilization``   ``hn_bank``,         Cells, taps and macros over the core, within 3 points of
+                  ``hn_filter``        46% (bank) and 54% (filter).
+``channels``      ``hn_slice``         Each channel is wider than zero and at most 12 um.
+``slvt``          every level          SLVT cells are at most 32% of the level's own cells.
+``spares``        every level          Spare cells are at least 2% of the level's cell area, and
+                                       every cell lies within 20 um of a spare flip-flop and of
+                                       a spare two-input gate.
+``ir_split``      all                  On each rail, the top's static drop and that of the worst
+                                       partition add up to at most 3%.
+================  ===================  ==========================================================
+
+A layout check is keyed by its level (``spares.hn_bank``) and run alone by
+``make check-spares-hn_bank``, the others by ``make check-KEY``.
+
+Flat timing reads the final netlist of every level, the top's parasitics and
+each partition's under its instance, with the macros by their Liberty and
+the top's constraints of the functional mode on propagated clocks. Setup and
+hold are timed in a session each. The partitions' constraints give their
+macros' cell delays 10%, since the macros have a typical view only, so the
+flat run sets the same derates. They hold no other exception inside. The
+port budgets count from the mean clock arrival at every register of the
+flat design.
+
+Clock insertion is taken midway between the early and late arrival of the
+rising edge at each register clock pin of ``clk``. Macros and clock gates
+are no sinks of a tree and are left out. The crossing paths are those
+through any pin of a partition, up to ten to each endpoint, and their skew
+is judged between two registers. Paths from or to a port, a macro or a
+clock gate are only counted. The bound is the specification's rule for
+port registers, which must stand within 5% of the period or 30 ps of their
+level's mean arrival. At 1.111 ns the share of the period, 55.6 ps, is the
+wider. Each level's port budgets count from its mean, so a partition whose
+mean stands further from the top's, or a crossing whose two ends differ by
+more, spends time that no budget gave it. The hold uncertainty of 10 ps is
+no bound here, since the flat hold check times every crossing with its own
+clock arrivals.
+
+Utilization is counted as ``report_design_area`` counts it and held to the
+tolerance of the placed floorplan check. Fill and decap cells, which the
+router's fill step adds, are left out of utilization, SLVT share and spare
+area. Taps count in utilization and in the spare area's base, and not in
+the SLVT share or the spare distances. A partition's cells count at its own
+level, never in the top's. Spare flip-flops are the scan flops named
+``spare_*``, spare gates their NAND2, NOR2 and XOR2 cells, and distances run
+between cell centres (Manhattan).
+
+Channels are measured between facing partition outlines with no partition
+between them, and from each bank's outer edge to the die edge (the north and
+south channels). The filter stands on the core's top edge, and the space
+under it and the west and east regions lie between no two partitions, so
+they are not channels.
+
+The drops are the ``drop/VDD`` and ``drop/VSS`` items of the ir check in the
+report of each level's whole sign-off run (``build/signoff/NAME``). A run
+that is missing, left checks out, or read a layout file that has changed
+since fails the check.
+
+Each check is seen to fail once on a bad copy of its real input:
+
+=======================  ==============================================================
+Target                   Bad input
+=======================  ==============================================================
+``fault-flat_timing``    the top's parasitics with every capacitance doubled
+``fault-clock_levels``   the top's parasitics with the filter's clock net a hundred
+                         times its capacitance
+``fault-utilization``    the filter's database with buffers worth 5% of its core added
+``fault-channels``       the top's database with the east bank column 2.16 um further
+                         east
+``fault-slvt``           the bank's database with every second logic cell swapped to
+                         SLVT
+``fault-spares``         the bank's database with the spare flip-flops of the two west
+                         columns moved to the east edge
+``fault-ir_split``       the top's sign-off report with 3 points more drop on VDD
+=======================  ==============================================================
