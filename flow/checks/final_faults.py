@@ -46,6 +46,8 @@ def clock_net(netlist, instance, pin="clk"):
 
 def raise_drop(source, target, rail, added):
     """Copy a sign-off run's report with the drop on one rail raised."""
+    if not (Path(source) / "report.json").is_file():
+        raise SystemExit(f"no finished run in {source}")
     report = json.loads((Path(source) / "report.json").read_text())
     for item in report["checks"]["ir"]["items"]:
         if item["name"] == f"drop/{rail}":
