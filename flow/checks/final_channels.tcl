@@ -64,7 +64,7 @@ dict for {name box} $boxes {
     lappend channels [list "$name to the south edge" [expr {($y0 - [$die yMin]) / $dbu}]]
   }
 }
-if {[llength $channels] < 9} {
+if {[llength $channels] < 10} {
   error "$key: only [llength $channels] channels found: $channels"
 }
 
