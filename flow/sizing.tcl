@@ -1,6 +1,7 @@
 # area that a partition's core holds at its target utilization, in um2:
 # standard cells counted as their scan twins, macros, the hold buffers that
-# the macro inputs need, and the spare cells.
+# the macro inputs need, the spare cells, and the growth of the cell area
+# from the scan netlist to the routed layout.
 proc core_budget {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -27,7 +28,8 @@ proc core_budget {} {
   set buffer [$db findMaster $::env(HOLD_BUFFER_CELL)]
   set hold [expr {$macro_inputs * $::env(HOLD_BUFFERS_PER_INPUT) * [$buffer getWidth] * [$buffer getHeight] / $um2}]
   set spares [expr {$cells * $::env(SPARE_SHARE)}]
-  dict create cells $cells macros $macros hold $hold spares $spares macro_inputs $macro_inputs
+  set growth [expr {$cells * $::env(LAYOUT_GROWTH)}]
+  dict create cells $cells macros $macros hold $hold spares $spares growth $growth macro_inputs $macro_inputs
 }
 
 # taps of a core: the platform puts one every 25 um along each row, and one

@@ -7,6 +7,11 @@ include $(PROJECT_DIR)/flow/partition.mk
 export CORE_TARGET_UTILIZATION = 46
 export CORE_ASPECT = 2.5
 
+# The clock tree, the repairs and above all the hold buffers of the scan
+# shift paths (2,666 of them, one for every two scan flops) grew the routed
+# cell area by 11% over the scan netlist.
+export LAYOUT_GROWTH = 0.11
+
 # the payload macro draws more than the core's M5 straps carry to it
 export MACRO_STRAP_PITCH = 1.08
 

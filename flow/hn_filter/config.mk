@@ -5,6 +5,10 @@ include $(PROJECT_DIR)/flow/partition.mk
 
 # floorplan: the macro row sets the width, the area the height
 export CORE_TARGET_UTILIZATION = 54
+
+# the routed cell area over the scan netlist's, with the tree, the repairs
+# and the hold buffers of the scan shift paths
+export LAYOUT_GROWTH = 0.13
 export MACRO_PIN_CHANNEL = 18
 # The lane nets of the north-row banks turn south beside the first macro
 # pair, so the west edge keeps 10 um of standard-cell rows for them.

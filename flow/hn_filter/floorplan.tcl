@@ -1,7 +1,7 @@
 # core size from the measured area at the target utilization
 source $::env(FLOW_OWN)/sizing.tcl
 set budget [core_budget]
-set needed [tcl::mathop::+ {*}[lmap key {cells macros hold spares} {dict get $budget $key}]]
+set needed [tcl::mathop::+ {*}[lmap key {cells macros hold spares growth} {dict get $budget $key}]]
 set share [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
 
 # the macros stand in mirrored pairs along the north side, each pair around
