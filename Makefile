@@ -40,13 +40,13 @@ hn_slice_BLACKBOXES := hn_bank hn_filter
 # its inputs and settings differs.
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(HASH_WORDS)'; } | sha256sum > $@.new
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(HASH_WORDS) threads=$(THREADS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 # synthesis, each level on its own, the top with its partitions as black boxes
 define synth_level
 $(BUILD)/$(1)/synth.hash: $$($(1)_SOURCES) designs/$(1).json constraints/$(1)/func.sdc tools/synth.tcl tools/synthesis.mk
-$(BUILD)/$(1)/synth.hash: HASH_WORDS = $$(SLOW_LIBS) $$($(1)_MACRO_LIBS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE)
+$(BUILD)/$(1)/synth.hash: private HASH_WORDS = $$(SLOW_LIBS) $$($(1)_MACRO_LIBS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE)
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.hash
 	rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth
 	$$(call run_synthesis,$(1),$(BUILD)/$(1)/synth,$$($(1)_SOURCES),$$($(1)_BLACKBOXES),$$($(1)_MACRO_LIBS))
@@ -67,7 +67,7 @@ $(1)_WORK := $(PROJECT_DIR)/$(BUILD)/$(1)/orfs
 $(1)_RESULTS := $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth/$(1).v constraints/$(1)/func.sdc $(wildcard flow/$(1)/*) $(FLOW_SCRIPTS)
-$(BUILD)/$(1)/floorplan.hash: HASH_WORDS = $$(FLOW_DONT_USE)
+$(BUILD)/$(1)/floorplan.hash: private HASH_WORDS = $$(FLOW_DONT_USE)
 $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	$$(call ORFS,$(1),$$($(1)_WORK)) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	ODB=$$@ DEF=$$(@:.odb=.def) $$(PNR_RUN) flow/write_def.tcl
@@ -101,7 +101,7 @@ FINISH_SCRIPTS := $(wildcard flow/finish/* tools/hooks/*) tools/finish.mk
 
 define finish_level
 $(BUILD)/$(1)/cts.hash: $$($(1)_RESULTS)/3_place.odb $(FINISH_SCRIPTS)
-$(BUILD)/$(1)/cts.hash: HASH_WORDS = $$(FLOW_DONT_USE) $$(CLOCK_TREE_ARGS)
+$(BUILD)/$(1)/cts.hash: private HASH_WORDS = $$(FLOW_DONT_USE) $$(CLOCK_TREE_ARGS)
 $$($(1)_RESULTS)/4_cts.odb: $(BUILD)/$(1)/cts.hash
 	$$(call ORFS_FINISH,$(1),$$($(1)_WORK)) do-cts
 
@@ -256,7 +256,7 @@ hn_slice_FLOW := $(filter-out flow/hn_slice/bump_sources.py flow/hn_slice/check.
 hn_slice_VIEWS := $(foreach level,hn_bank hn_filter,$(BUILD)/views/$(level)/$(level).lef $(BUILD)/views/$(level)/$(level)_slow.lib $(BUILD)/views/$(level)/$(level)_fast.lib)
 
 $(BUILD)/hn_slice/floorplan.hash: $(BUILD)/hn_slice/synth/hn_slice.v constraints/hn_slice/func.sdc $(hn_slice_FLOW) $(FLOW_SCRIPTS) $(hn_slice_VIEWS)
-$(BUILD)/hn_slice/floorplan.hash: HASH_WORDS = $(FLOW_DONT_USE)
+$(BUILD)/hn_slice/floorplan.hash: private HASH_WORDS = $(FLOW_DONT_USE)
 $(hn_slice_RESULTS)/2_floorplan.odb: $(BUILD)/hn_slice/floorplan.hash
 	$(call ORFS,hn_slice,$(hn_slice_WORK)) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	ODB=$@ DEF=$(@:.odb=.def) $(PNR_RUN) flow/write_def.tcl
@@ -329,7 +329,7 @@ ORFS_TOP_FINISH = $(call ORFS_FINISH,hn_slice,$(hn_slice_WORK)) DESIGN_CONFIG=$(
 	CTS_ARGS="$(TOP_CLOCK_TREE_ARGS)"
 
 $(BUILD)/hn_slice/cts.hash: $(hn_slice_RESULTS)/3_place.odb $(FINISH_SCRIPTS) $(hn_slice_FINISH)
-$(BUILD)/hn_slice/cts.hash: HASH_WORDS = $(FLOW_DONT_USE) $(TOP_CLOCK_TREE_ARGS)
+$(BUILD)/hn_slice/cts.hash: private HASH_WORDS = $(FLOW_DONT_USE) $(TOP_CLOCK_TREE_ARGS)
 $(hn_slice_RESULTS)/4_cts.odb: $(BUILD)/hn_slice/cts.hash
 	$(ORFS_TOP_FINISH) do-cts
 
