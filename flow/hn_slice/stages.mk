@@ -2,6 +2,8 @@
 # pins kept on the tree, and their routed GDS merged into the top's
 include $(PROJECT_DIR)/flow/finish/stages.mk
 export PRE_CTS_TCL = $(FLOW_OWN)/hn_slice/clock_tree_prepare.tcl
+# delay chains on the partitions' clock pins, ahead of the shared repair
+export POST_CTS_TCL = $(FLOW_OWN)/hn_slice/partition_clock_delay.tcl
 export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(PARTITION_GDS)/$(level)/orfs/results/asap7/$(level)/base/6_final.gds)
 export GDS_ALLOW_EMPTY = fake.*
 
