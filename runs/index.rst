@@ -73,6 +73,16 @@ variants in the build folder and changed no committed setting.
      - 0
      - 0
      - 4,580 (51%)
+   * - :doc:`hn_bank_macro_straps`
+     - hn_bank
+     - fbc4275
+     - GDS, whole sign-off (FAIL on two stale rows)
+     - +20.4 / +20.8
+     - 0
+     - +7.6 / +7.3
+     - 0
+     - 0
+     - 4,580 (51%)
    * - :doc:`hn_filter_global_route`
      - hn_filter
      - 883a1c6
