@@ -123,6 +123,16 @@ variants in the build folder and changed no committed setting.
      - 44
      - 0
      - 29,123 (55%)
+   * - :doc:`hn_filter_first_signoff`
+     - hn_filter
+     - fbc4275
+     - GDS, whole sign-off (OPEN)
+     - +8.1 / +3.1
+     - 0
+     - +9.1 / +9.3
+     - 40
+     - 0
+     - 29,143 (55%)
    * - :doc:`hn_slice_global_route`
      - hn_slice
      - a1be78a
