@@ -83,6 +83,16 @@ variants in the build folder and changed no committed setting.
      - 0
      - 0
      - 4,580 (51%)
+   * - :doc:`hn_partition_sizing`
+     - hn_bank
+     - 7ad44f6
+     - GDS
+     - +22.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,593 (46%)
    * - :doc:`hn_filter_global_route`
      - hn_filter
      - 883a1c6
@@ -133,6 +143,16 @@ variants in the build folder and changed no committed setting.
      - 40
      - 0
      - 29,143 (55%)
+   * - :doc:`hn_partition_sizing`
+     - hn_filter
+     - 7ad44f6
+     - GDS
+     - +4.8
+     - 0
+     - +11.1
+     - 25
+     - 0
+     - 29,010 (54%)
    * - :doc:`hn_slice_global_route`
      - hn_slice
      - a1be78a
