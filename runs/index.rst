@@ -173,3 +173,23 @@ variants in the build folder and changed no committed setting.
      - 20
      - n/a
      - 97,194 (77%)
+   * - :doc:`hn_slice_partition_clock`
+     - hn_slice
+     - fbc4275
+     - GDS, own checks (clock levels fail)
+     - +36.4
+     - 0
+     - +6.7
+     - 233
+     - 0
+     - 97,403 (76%)
+   * - :doc:`hn_slice_partition_clock`
+     - hn_slice
+     - 7ad44f6
+     - GDS
+     - +1.9
+     - 0
+     - +5.8
+     - 221
+     - 0
+     - 102,291 (76%)

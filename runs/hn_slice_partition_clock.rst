@@ -1,0 +1,90 @@
+Partition clock delay at the top
+================================
+
+The top's tree treats each partition's clock pin as a sink and balances it
+against the longest clock path of the partition's timing view. A partition's
+registers sit near the middle of its shortest and longest paths, so the tree
+clocked the partitions 20 to 69 ps ahead of the top's own registers at the
+slow corner, and the paths that cross a partition boundary carried that
+difference as skew.
+
+Top to GDS on the partitions of fbc4275
+---------------------------------------
+
+The top went to GDS on the routed views of the bank and the filter of
+fbc4275, on a die of 811.57 x 160.38 um. The global route after the tree left
+233 tracks of overflow, detailed routing no violation, and the flow read
++36.4 ps of setup and +6.7 ps of hold after its repair. The own checks on
+that layout passed flat timing, channels, SLVT share and spare cells, and
+failed the clock levels::
+
+  flat_timing pass: setup +5.5 ps at SS (u_filter/lookup_index_q[114]$_DFF_P_/QN -> u_filter/u_group2_word3.u_macro/addr_in[7]), hold +6.7 ps at FF (...)
+  clock_levels fail: 1272 crossing paths with skew over the bound at SS, the worst -68.6 ps; SS: top 840.4 ps, u_bank0 -30.7 ps from it, crossing skew -68.6 ps over 13392 paths (gen_filter_lanes[0].u_wake_stage.gen_pipe.gen_stage[0].data_q[8]$_DFF_P_/QN -> u_bank0/wake_set_q[8]$_DFF_P_/D); FF: top 459.7 ps, u_bank3 -24.7 ps from it, crossing skew +42.2 ps over 13392 paths (...); bound 55.6 ps
+
+The worst crossings run from the top's lane stages into the column-0 banks,
+whose registers were clocked at 810 ps on average against 846 ps for the
+lane stages.
+
+Top to GDS on the resized partitions
+------------------------------------
+
+With the partitions of 7ad44f6 (*Partition cores sized for layout growth*)
+the die is 825.93 x 166.32 um. The top's global route after the tree left
+221 tracks of overflow and detailed routing no violation. Its repair after
+routing kept +2.7 ps of setup and +5.8 ps of hold, and the final report reads
++1.9 ps and +5.8 ps with 102,291 um2 of design area (76%). The own checks did
+not run on this layout.
+
+The step
+--------
+
+From 2ac360c a step after the top's tree, ahead of its repair, puts delay
+buffers on each partition's clock pin. At both corners it takes the mean
+clock arrival at the top's own registers, and for each partition pin its
+arrival plus the middle of its view's paths, and it adds up to a few buffers
+beside the pin, each of the cell that brings the worse corner nearest. It
+aims 10 ps early at SS and 3 ps at FF, which is how much later the routed top
+put the partitions than the placed estimates did. The buffers are kept from
+later repairs.
+
+The step was judged by flat timing of copies of the top, before and after
+it. The means are those of the crossing paths into the partitions and out of
+them.
+
+=============================  ======  ==========================  ==========================
+Layout                         Corner  before                      after
+=============================  ======  ==========================  ==========================
+placed top of fbc4275, bank    SS      776 over, worst -65.4,      26 over, worst -73.8,
+of its sign-off run                    means -27.1/+37.8           means -2.8/+12.5
+\                              FF      worst +39.9,                worst -27.1,
+                                       means -18.5/+22.6           means -6.6/+10.0
+same placement, views of the   SS      none over, worst +54.9,     none over, worst +49.8,
+resized bank                           means -3.3/+23.3            means +6.7/+14.4
+\                              FF      worst -39.9,                worst +32.2,
+                                       means -14.6/+16.5           means -6.3/+9.7
+top placed on the resized      SS      3,657 over, worst +87.6,    199 over, worst -62.8,
+bank and filter                        means -39.0/+49.4,          means -5.9/+17.0,
+                                       filter -69.2 from the top   filter -24.4
+\                              FF      758 over, worst -61.8,      none over, worst -47.4,
+                                       means -33.1/+29.8           means -13.4/+10.5
+=============================  ======  ==========================  ==========================
+
+All figures are in ps. The flat setup and hold stayed at +5.5 ps and +6.6 ps
+on the first layout. On the second, setup stayed at +5.5 ps and hold went
+from +8.1 to +9.1 ps. On the third, flat setup fell from +10.9 to -43.1 ps
+and hold from -6.2 to -27.0 ps.
+
+That last result is the cost of the step. The flat run counts the port
+budgets from the mean arrival at all registers, which lay 31 ps before the
+top's own while the partitions were early, and the port paths had used that
+margin. Timed against the top's registers alone at SS, the worst input path
+(``chi_rsp_out_lcrdv`` into ``u_egress.u_cmp.link_credit_q``, mostly hold
+buffers) was already at -20.4 ps before the step and is at -43.1 ps after
+it. The remaining crossing misses run from the banks' status outputs into the
+top's status-lane stages, which the tree clocks 50 to 90 ps ahead of the
+top's mean. The filter keeps 24 ps at SS, because its view puts the middle of
+its paths 17 ps above its registers' mean.
+
+Not settled: the port path from ``chi_rsp_out_lcrdv`` and the status-lane
+stages, and the flat timing, the clock levels and the channels of a routed
+top built with the step.
