@@ -15,28 +15,47 @@ Partition sizes
 Each partition's core is sized from its synthesized area at its target
 utilization, counted as standard cells, taps and macros over the core (the
 measure of OpenROAD's ``report_design_area``). The area counts every
-flip-flop as its scan twin, the spare cells, and five ``BUFx2`` for each macro
-input as the hold buffers that the SRAM inputs need. The flow writes the
-derivation of each run to ``core_size.txt``.
+flip-flop as its scan twin, the spare cells, five ``BUFx2`` for each macro
+input as the hold buffers that the SRAM inputs need, and the growth of the
+cell area from the scan netlist to the routed layout. The growth is that of
+the clock tree, the repairs and the hold buffers on the scan shift paths,
+measured on the routed partitions of fbc4275 at 11% of the cell area in the
+bank and 13% in the filter. The flow writes the derivation of each run to
+``core_size.txt``, and rounds the core up to the site and the row. The
+figures below are those of the layouts of 7ad44f6.
 
-==================  ============  =============
-Item (um2)          ``hn_bank``   ``hn_filter``
-==================  ============  =============
-standard cells      3,679         4,118
-macros              234           22,472
-SRAM hold buffers   194           3,013
-spare cells         92            103
-taps                52            254
-target utilization  46%           54%
-core (um)           149.4 x 59.8  415.5 x 123.7
-die (um)            151.6 x 62.1  417.7 x 126.1
-==================  ============  =============
+====================  ==============  ===============
+Item (um2)            ``hn_bank``     ``hn_filter``
+====================  ==============  ===============
+standard cells        3,734           4,843
+macros                234             22,472
+SRAM hold buffers     52              805
+spare cells           93              121
+growth                411             630
+taps                  61              270
+target utilization    46%             54%
+core (um)             157.90 x 63.18  431.57 x 125.28
+die (um)              160.06 x 65.34  433.73 x 127.44
+routed design area    4,593           29,010
+routed utilization    46.0%           53.7%
+====================  ==============  ===============
 
 The bank keeps the 2.5 to 1 proportion of its place in the bank rows. The
 filter's width is set by its macro row: eight mirrored pairs of 16.72 um
-macros around an 18 um pin channel each, with 2 um at each end, or 415.5 um.
+macros around an 18 um pin channel each, with 10 um at each end, or 431.5 um.
 Its area then sets the height. A pin channel narrower than 18 um leaves rows
-beside the macros too short for taps.
+beside the macros too short for taps. The 10 um at the west end holds rows in
+which the lanes of ``u_bank0`` and ``u_bank2`` turn south beside the first
+macro pair. With 2 um there, 436 lane nets met 348 tracks and the global
+route failed (*Filter west edge gap and the filter's first whole sign-off*).
+
+.. image:: images/hn_bank_routed.png
+   :alt: routed bank, with the payload macro at the east end of its south edge
+
+.. image:: images/hn_filter_routed.png
+   :alt: routed filter, with its row of sixteen macros along the north edge
+
+The routed bank and filter of 7ad44f6, as drawn from their final databases.
 
 Top
 ---
@@ -44,17 +63,18 @@ Top
 ======================  =================  =========================================================
 Region                  Lower left (um)    Content
 ======================  =================  =========================================================
-west region             0, 0               ingress, egress, clock entry (12.2 um wide)
-``u_bank1``             24.624, 11.880     bank column 0, south row, mirrored (MX)
-``u_bank0``             24.624, 86.130     bank column 0, north row (R0)
-``u_bank3``             189.216, 11.880    bank column 1, south row, mirrored (MX)
-``u_bank2``             189.216, 86.130    bank column 1, north row (R0)
-``u_filter``            353.808, 29.952    filter, its top edge on the core's top edge
-east region             783.528, 0         register block and scan pins (12.0 um wide)
+west region             0, 0               ingress, egress, clock entry (12.0 um wide)
+``u_bank1``             24.192, 11.880     bank column 0, south row, mirrored (MX)
+``u_bank0``             24.192, 89.100     bank column 0, north row (R0)
+``u_bank3``             196.128, 11.880    bank column 1, south row, mirrored (MX)
+``u_bank2``             196.128, 89.100    bank column 1, north row (R0)
+``u_filter``            368.172, 37.632    filter, its top edge on the core's top edge
+east region             813.930, 0         register block and scan pins (12.0 um wide)
 ======================  =================  =========================================================
 
-The die is 795.53 by 160.38 um (aspect 4.96). Its height is two bank rows and
-three channels (3 x 11.88 + 2 x 62.37 um), where each channel is the 12 um
+The places are those of the floorplan of 2ac360c, on the partitions of
+7ad44f6. The die is 825.93 by 166.32 um (aspect 4.97). Its height is two bank
+rows and three channels (3 x 11.88 + 2 x 65.34 um), where each channel is the 12 um
 limit rounded down to the 0.27 um row. Its width adds the west region, the two
 bank columns, the filter, the east region and the channels between them. The
 west and east regions are sized from their units' area at 40% over the die's
@@ -62,19 +82,36 @@ height, with one channel's width as a minimum. Banks sit on a 0.432 um grid so
 that their M5 pins land on tracks, and the filter on a 0.192 um grid for its M4
 and M6 pins.
 
-The filter is 129.33 um tall, so the south channel is 29.95 um tall under it.
+The filter is 127.44 um tall, so the south channel is 37.63 um tall under it.
 That space holds top-level wiring and spare cells. It is not between two
 partitions, so the 12 um limit on channels does not bind it.
 
 Channels
 --------
 
+==============================  ===================  ===================
+Channel                         fbc4275, measured    2ac360c, planned
+==============================  ===================  ===================
+north, over ``u_bank0`` and     11.880               11.880
+``u_bank2``
+spine, between the bank rows    11.880               11.880
+south, under ``u_bank1`` and    11.880               11.880
+``u_bank3``
+column, between the columns     11.988               11.880
+filter, column 1 to the filter  11.988               11.988
+==============================  ===================  ===================
+
+The first column is the own channel check on the routed top of fbc4275
+(10 channels, the widest 11.988 um from ``u_bank3`` to ``u_filter``, against
+the specification's 12 um). The second follows from the places above and the
+partitions' dies, and waits for the check on the routed top of 2ac360c.
+
 Top-level signals cross the die only in the channels, because M7 runs
 vertically and the partitions use M1 to M6. ASAP7 has six M2 tracks in each
 0.27 um row, and the router derates M2 to M6 by a quarter and M7, which holds
 no cell pin, by a tenth, so an 11.88 um channel offers about 523 usable tracks
-along it. The loads below are counted from the global route of the placed top,
-on every layer that a net crosses the cut on. Each bank's filter lanes are 218
+along it. The loads below are counted from the global route of the placed top
+of 2e7c21a, on every layer that a net crosses the cut on. Each bank's filter lanes are 218
 pins: lookups 47, updates 59, lookup and update credits 8, eviction done 1,
 results 44, acknowledges 8, wakes 12 and evictions 39. A pair of banks in one
 row brings 436 lane signals into the outer channel beside column 1, against
@@ -109,10 +146,10 @@ Three measures keep the channels open:
   the region reset registers at their regions. The placer aims its routing
   estimate at 80% of the tracks.
 
-The global route after the clock tree leaves 163 tracks of overflow, one or
-two tracks in each of some 90 gcells, most of them in the spine beside the
-column channel and among column 1's egress pins. The detailed router clears
-them.
+The global route after the clock tree leaves 233 tracks of overflow on the
+top of fbc4275 and 221 on the top of 7ad44f6, one track in almost every
+gcell edge that has any. The detailed router clears them, and both tops
+routed with no violation.
 
 Clocks
 ------
@@ -123,7 +160,16 @@ its sinks, and it is balanced against the insertion delay that each
 partition's timing view carries (about 260 ps in a bank and 500 ps in the
 filter at the slow corner). The partitions' clock pins are therefore reached
 first, and the top's own registers, spread from the west edge to the east
-region, about 800 ps after the pin. The tree's nets have no wider spacing
+region, about 900 ps after the pin at the slow corner and 520 ps at the fast
+one.
+
+A partition's registers stand near the middle of its view's shortest and
+longest clock paths, not at the longest, so a tree balanced on the pins
+clocked the partitions 20 to 69 ps ahead of the top's registers. After the
+tree and ahead of its repair, each partition's clock pin gets up to a few
+delay buffers beside it, so that the middle of its view's paths falls 10 ps
+(slow) and 3 ps (fast) before the mean arrival at the top's own registers
+(*Partition clock delay at the top*). The repairs keep these buffers. The tree's nets have no wider spacing
 rule, because the egress buffers' clock gates each drive flip-flops along much
 of the spine and their trees run there side by side. In each partition the
 SRAM clock pins hang on the register tree through a buffer of their own, so
@@ -145,7 +191,12 @@ Power
 
 Each partition has M1 and M2 rails under its rows and M5 and M6 straps over its
 whole area at a 5.4 um pitch. The M6 straps are its supply pins, so the top can
-feed it anywhere, and its M5 straps cross each macro's M4 supply stripes.
+feed it anywhere, and its M5 straps cross each macro's M4 supply stripes. The
+bank's payload macro draws more than the one or two core straps that cross it
+can carry, so it has M5 stripes of its own, 0.216 um wide every 1.08 um,
+joined to the M6 straps. Without them sign-off read 1.19% of drop at the
+macro, and with them 0.255% (*Bank payload macro straps and the bank's whole
+sign-off*).
 
 The top's rows lie in 12 um channels up to 160 um long, along which their
 thin rails would drop far. They have M1 rails alone, and an M3 strap crosses
@@ -159,10 +210,22 @@ the channels keep their tracks on M2 to M5. Over the partitions, M7
 straps every 10.8 um drop onto their M6 straps. M8 (12.5 um pitch) and M9
 carry the power from the bumps. Bumps stand in columns on a 25 um pitch, VDD
 and VSS alternating, each over an M9 strap, and each is given to sign-off as
-four points along its strap under the 16 um pad.
+four points along its strap under the 16 um pad. The floorplan writes the bump list, and the
+sources of sign-off's drop check are generated from it, so that they follow
+the outline when a partition changes size.
 
 The static IR-drop limit of 3% per rail is shared: 2.5% for the top's grid and
-0.5% for each partition's grid. Sign-off takes 3 mW for each
+0.5% for each partition's grid.
+
+==============  ================  ==============  =========================
+Level           Drop, VDD / VSS   Limit           Run
+==============  ================  ==============  =========================
+``hn_bank``     0.255% / 0.251%   0.5%            whole sign-off, fbc4275
+``hn_filter``   0.476% / 0.447%   0.5%            whole sign-off, fbc4275
+``hn_slice``    not yet run       2.5%
+==============  ================  ==============  =========================
+
+Sign-off takes 3 mW for each
 ``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_64x64``. The filter's
 macro band draws about 1.6 W/mm2, which sets the bump pitch over it.
 
