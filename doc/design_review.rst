@@ -6,20 +6,25 @@ requirements and the plan, and a second set of cases was raised later from the
 plan alone. Each finding below gives the failing case, its severity, the fix
 that the specification now carries, and the test or run that shows the fix
 holds. Test names are runs of the slice's testbench (``+test=NAME``) or model
-checks, as listed in *Verification plan*.
+checks, as listed in *Verification plan*. A bench run passes when it passes
+in the whole sign-off of the bank and of the filter at fbc4275, on the
+slice's RTL and, at gate level, on each partition's synthesized and final
+netlist from three random starts and an all-ones start. The other results
+name their run.
 
 Findings of the first review
 ----------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 5 24 7 24 20 20
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - Result
    * - DR-1
      - One arbiter grant a cycle for the whole filter array serves at most 333
        to 500 requests per 1,000 cycles, because a request needs a lookup and
@@ -28,6 +33,7 @@ Findings of the first review
      - One arbiter per macro group, four groups. Groups are selected by a fold
        of the set bits, so streams spread too.
      - ``workload``: requests_per_kcycle; ``groups``: all four groups busy
+     - passes, 1,000 requests per 1,000 cycles
    * - DR-2
      - A woken entry's lookup overtakes its predecessor's update and reads
        memory while the line is still unique elsewhere.
@@ -36,6 +42,7 @@ Findings of the first review
        acknowledged its update's write and its data-moved flit has arrived.
      - ``order``: ReadUnique then ReadShared of one line from two core pairs;
        WriteBackFull then a read of the same line
+     - passes
    * - DR-3
      - Two misses to a full set a cycle apart both choose the same victim.
      - serious
@@ -43,6 +50,7 @@ Findings of the first review
        read-modify-write.
      - ``filter``: back-to-back misses to one full set from two banks;
        pipeline model
+     - passes
    * - DR-4
      - A miss evicts a line whose ReadUnique is in flight, so the new unique
        copy is never recorded.
@@ -51,6 +59,7 @@ Findings of the first review
        earlier requests; updates on an evicting way are kept.
      - ``filter``: ReadUnique of V in flight while a miss chooses V;
        protocol model
+     - passes
    * - DR-5
      - Dirty data has no path, so a snooped dirty line never completes and a
        later read fetches stale memory.
@@ -59,12 +68,14 @@ Findings of the first review
        for the memory side's Comp.
      - ``order``: ReadShared of a line held dirty; read behind a WriteBackFull
        with a slow memory Comp
+     - passes
    * - DR-6
      - A request links behind an entry that frees in the same cycle and never
        wakes.
      - serious
      - An entry freeing in a cycle is left out of that cycle's compare.
      - ``order``: head freed in the cycle a new request for its line arrives
+     - passes
    * - DR-7
      - A PCrdGrant reserves nothing, so a credited return can find its bank
        full.
@@ -72,6 +83,7 @@ Findings of the first review
      - PCrdType names bank and class; each bank offers retriable requests
        only the free entries beyond its unused grants.
      - ``retry``: a full bank with a credited return racing new requests
+     - passes
    * - DR-8
      - Lookups replayed from the banks keep a group busy, so the update that
        ends an eviction never gets a grant.
@@ -80,6 +92,7 @@ Findings of the first review
        queue per group with an occupancy count.
      - ``filter``: many misses to one full set; pipeline model with the A0 and
        A1 arbiters
+     - passes
    * - DR-9
      - A main reset alone strands the link credits.
      - serious
@@ -87,6 +100,7 @@ Findings of the first review
        specification says so, with the filter's contents lost.
      - ``resets``: main reset in mid-traffic with the link partner reset
        with it, then a request on the first credit
+     - passes
    * - DR-10
      - The register crossing loses or invents an access when one domain
        resets alone.
@@ -96,31 +110,40 @@ Findings of the first review
      - ``resets``: each reset alone during a register access, after odd and
        even access counts, and an access in the first cycle after each
        reset
+     - passes
    * - DR-11
      - An eviction needs an entry in a bank that is full of requests waiting
        for that eviction.
      - serious
      - Two eviction entries per bank beside the request entries.
      - ``filter``: every bank full with misses to full sets; protocol model
+     - passes
    * - DR-12
      - A gated register group whose enable is low during reset never sees its
        synchronous reset.
      - minor
      - The synchronized reset is ORed into every clock gate's enable.
      - four-state simulation after reset with every enable low
+     - passes on the RTL with both clock gate models and on the final netlists
+       of all three levels (simulations beside the bench, 9d0efd1)
    * - DR-13
      - The channel loads were undercounted and a 10 um channel overflows.
      - serious
      - Every channel is 12 um; evictions go to the victim's bank, so result
        lanes carry no victim tag; north lanes run over the filter's macros.
      - global route of the top with channel usage; channel table recounted
-       in *Plan of the slice*
+       in *Plan of the slice*; the own channel check on the routed top
+     - the filter routes with its 10 um west edge gap; the top routes with no
+       violation after 233 (fbc4275) and 221 (7ad44f6) tracks of global route
+       overflow; the channels measure 11.88 to 11.988 um (fbc4275)
    * - DR-14
      - The IR-drop split fails at the top.
      - serious
      - 2.5% for the top and 0.5% for each partition; bumps given as points
        over their pads; finer bump pitch over the filter if needed.
      - signoff ir at each level
+     - bank 0.255% and 0.251%, filter 0.476% and 0.447% (both fbc4275), against
+       0.5%; the top's run and the split check wait
    * - DR-15
      - The single inbound and outbound response channels cannot carry a
        request's responses every cycle.
@@ -128,26 +151,32 @@ Findings of the first review
      - The workload mix is derived so that no channel needs more than one
        flit a cycle; reads need no completion flit.
      - ``workload``: per-channel utilisation
+     - passes, REQ in 100%, RSP in 72%, SNP out 1.2%, REQ out 49.8%, RSP out
+       49.5%
    * - DR-16
      - Utilization was divided by the outline, and the SRAM hold buffers were
        left out.
      - minor
      - Cores sized from measured area at the target utilization, hold
        buffers counted, utilization measured over the core.
-     - the project's utilization check on the placed partitions
+     - the own utilization check on the routed partitions
+     - bank 46.0% and filter 53.7% of their routed cores (7ad44f6), within 3
+       points; the bank stood at 50.6% before the cores allowed for layout
+       growth
 
 Cases of the second review
 --------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 5 24 7 24 20 20
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - Result
    * - DR-17
      - A miss in a set with one free way does not claim it, so two misses are
        promised the same way and one line's presence is lost.
@@ -156,6 +185,7 @@ Cases of the second review
        read-modify-write; a miss then costs four accesses.
      - ``filter``: two misses to a set with one free way; two parked lookups
        woken by one freed way
+     - passes
    * - DR-18
      - After a dirty line is shared by a forwarding snoop, memory is stale and
        the next shared read is served from it.
@@ -163,18 +193,21 @@ Cases of the second review
      - ReadShared snoops with SnpNotSharedDirtyFwd and DoNotGoToSD; dirty
        data goes to memory and the entry waits for its Comp.
      - ``order``: dirty line shared, then a third core pair's read
+     - passes
    * - DR-19
      - A forwarding snoop to a holder that has dropped its clean copy is
        answered without data, and the read hangs.
      - serious
      - SnpResp to a forwarding snoop makes the entry send ReadNoSnp.
      - ``order``: read ahead of the holder's Evict
+     - passes
    * - DR-20
      - RespSepData with memory's CompData gives a read two completions.
      - serious
      - No completion flit for reads; CompData from memory or the forwarding
        core completes, CompAck closes.
      - every run: one completion per read at the requester
+     - passes
    * - DR-21
      - In A1 a credited read can return to find only entries reserved for
        write-backs.
@@ -183,9 +216,12 @@ Cases of the second review
        every unused grant still has an entry its class may use.
      - ``retry`` in A0; the same run on the A1 variant, which is planned and
        not built yet
+     - passes in A0; the A1 variant is not built
    * - DR-22
      - Group selection by address bits 15 and 14 puts a sequential stream in
        one group at a third of the rate.
      - serious
      - The group is those bits folded with the set bits below them.
      - ``workload``: sequential and strided streams
+     - passes, 1,000 requests per 1,000 cycles at strides of 1, 2, 16 and 64
+       lines
