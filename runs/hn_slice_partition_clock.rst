@@ -25,16 +25,6 @@ The worst crossings run from the top's lane stages into the column-0 banks,
 whose registers were clocked at 810 ps on average against 846 ps for the
 lane stages.
 
-Top to GDS on the resized partitions
-------------------------------------
-
-With the partitions of 7ad44f6 (*Partition cores sized for layout growth*)
-the die is 825.93 x 166.32 um. The top's global route after the tree left
-221 tracks of overflow and detailed routing no violation. Its repair after
-routing kept +2.7 ps of setup and +5.8 ps of hold, and the final report reads
-+1.9 ps and +5.8 ps with 102,291 um2 of design area (76%). The own checks did
-not run on this layout.
-
 The step
 --------
 
@@ -85,6 +75,46 @@ top's status-lane stages, which the tree clocks 50 to 90 ps ahead of the
 top's mean. The filter keeps 24 ps at SS, because its view puts the middle of
 its paths 17 ps above its registers' mean.
 
+The top with the step
+---------------------
+
+The top went to GDS on the partitions of 7ad44f6 with the step, on a die of
+825.93 x 166.32 um, first with the script as it stood before 2ac360c and then
+at 2ac360c. Both runs gave the same figures to the last digit. The step put
+two buffers on each partition's clock pin::
+
+  partition clock: top registers at +901.0/+517.3 ps (slow/fast), partitions aimed 10/3 ps earlier
+  partition clock: u_bank0/clk behind 2 delay buffers, -1.2/-1.8 ps early of the aim
+  partition clock: u_bank1/clk behind 2 delay buffers, -1.4/-1.9 ps early of the aim
+  partition clock: u_bank2/clk behind 2 delay buffers, -10.6/+10.1 ps early of the aim
+  partition clock: u_bank3/clk behind 2 delay buffers, -10.8/+10.0 ps early of the aim
+  partition clock: u_filter/clk behind 2 delay buffers, -0.9/+10.3 ps early of the aim
+
+Every pin lands within 11 ps of its aim at both corners. The global route
+after the tree left 221 tracks of overflow, one on each of 221 gcell edges,
+and detailed routing no violation. On extracted wires the router read
++11.9 ps of setup and -37.2 ps of hold before its repair, which added 2,356
+hold buffers. Its first round kept +2.7 ps of setup and +5.8 ps of hold, and
+the three rounds after it were undone. The final report reads +1.9 ps and
++5.8 ps, with no total negative slack and 102,291 um2 of design area (76%).
+
+=================================  ======================  ======================
+Figure                             fbc4275, no step        2ac360c, with the step
+=================================  ======================  ======================
+die (um)                           811.57 x 160.38         825.93 x 166.32
+global route overflow (tracks)     233                     221
+detailed route violations          0                       0
+setup, slow (ps)                   +36.4                   +1.9
+hold, fast (ps)                    +6.7                    +5.8
+design area (um2), utilization     97,403, 76%             102,291, 76%
+=================================  ======================  ======================
+
+Setup and hold are the flow's own figures on the top with the partitions'
+timing views, not sign-off's and not flat. The drop from +36.4 to +1.9 ps
+comes with the resized partitions and the step together, and these runs do
+not part the two.
+
 Not settled: the port path from ``chi_rsp_out_lcrdv`` and the status-lane
-stages, and the flat timing, the clock levels and the channels of a routed
-top built with the step.
+stages, and the flat timing, the clock levels and the channels of the routed
+top with the step, which wait for the own checks, and the top's whole
+sign-off.

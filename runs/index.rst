@@ -185,7 +185,7 @@ variants in the build folder and changed no committed setting.
      - 97,403 (76%)
    * - :doc:`hn_slice_partition_clock`
      - hn_slice
-     - 7ad44f6
+     - 2ac360c
      - GDS
      - +1.9
      - 0
