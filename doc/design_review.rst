@@ -134,7 +134,7 @@ Findings of the first review
      - global route of the top with channel usage; channel table recounted
        in *Plan of the slice*; the own channel check on the routed top
      - the filter routes with its 10 um west edge gap; the top routes with no
-       violation after 233 (fbc4275) and 221 (7ad44f6) tracks of global route
+       violation after 233 (fbc4275) and 221 (2ac360c) tracks of global route
        overflow; the channels measure 11.88 to 11.988 um (fbc4275)
    * - DR-14
      - The IR-drop split fails at the top.

@@ -147,7 +147,7 @@ Three measures keep the channels open:
   estimate at 80% of the tracks.
 
 The global route after the clock tree leaves 233 tracks of overflow on the
-top of fbc4275 and 221 on the top of 7ad44f6, one track in almost every
+top of fbc4275 and 221 on the top of 2ac360c, one track in almost every
 gcell edge that has any. The detailed router clears them, and both tops
 routed with no violation.
 
