@@ -133,17 +133,17 @@ Findings of the first review
        lanes carry no victim tag; north lanes run over the filter's macros.
      - global route of the top with channel usage; channel table recounted
        in *Plan of the slice*; the own channel check on the routed top
-     - the filter routes with its 10 um west edge gap; the top routes with no
+     - The filter routes with its 10 um west edge gap. The top routes with no
        violation after 233 (fbc4275) and 221 (2ac360c) tracks of global route
-       overflow; the channels measure 11.88 to 11.988 um (fbc4275)
+       overflow, and its channels measure 11.88 to 11.988 um (fbc4275).
    * - DR-14
      - The IR-drop split fails at the top.
      - serious
      - 2.5% for the top and 0.5% for each partition; bumps given as points
        over their pads; finer bump pitch over the filter if needed.
      - signoff ir at each level
-     - bank 0.255% and 0.251%, filter 0.476% and 0.447% (both fbc4275), against
-       0.5%; the top's run and the split check wait
+     - Bank 0.255% and 0.251%, filter 0.476% and 0.447% (both fbc4275),
+       against 0.5%. The top's run and the split check wait.
    * - DR-15
      - The single inbound and outbound response channels cannot carry a
        request's responses every cycle.
@@ -160,9 +160,9 @@ Findings of the first review
      - Cores sized from measured area at the target utilization, hold
        buffers counted, utilization measured over the core.
      - the own utilization check on the routed partitions
-     - bank 46.0% and filter 53.7% of their routed cores (7ad44f6), within 3
-       points; the bank stood at 50.6% before the cores allowed for layout
-       growth
+     - Bank 46.0% and filter 53.7% of their routed cores (7ad44f6), within 3
+       points. The bank stood at 50.6% before the cores allowed for layout
+       growth.
 
 Cases of the second review
 --------------------------
@@ -216,7 +216,7 @@ Cases of the second review
        every unused grant still has an entry its class may use.
      - ``retry`` in A0; the same run on the A1 variant, which is planned and
        not built yet
-     - passes in A0; the A1 variant is not built
+     - passes in A0, and the A1 variant is not built
    * - DR-22
      - Group selection by address bits 15 and 14 puts a sequential stream in
        one group at a third of the rate.
