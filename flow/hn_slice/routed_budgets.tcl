@@ -1,0 +1,13 @@
+# The port budgets count from the mean clock arrival at the registers, and
+# the register nearest that mean moves once the tree is routed: the one
+# chosen on placed wires ended 50 to 90 ps early of the routed mean, so the
+# repair saw the CHI inputs launched early and timed them 40 ps better than
+# sign-off. The constraints are read again on extracted wires first.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+source $::env(PROJECT_DIR)/tools/hooks/routed_repair.tcl
