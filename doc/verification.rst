@@ -512,7 +512,7 @@ Key               Levels               Rule
 ``clock_levels``  all, flat            At SS and FF, the mean clock insertion of each partition
                                        instance lies within 5% of the period (55.6 ps) of that
                                        of the top's own registers, and so does the skew between
-                                       the two registers of every path through a partition pin.
+                                       every two registers joined through a partition pin.
 ``utilization``   ``hn_bank``,         Cells, taps and macros over the core, within 3 points of
                   ``hn_filter``        46% (bank) and 54% (filter).
 ``channels``      ``hn_slice``         Each channel is wider than zero and at most 12 um.
@@ -533,22 +533,23 @@ the top's constraints of the functional mode on propagated clocks. Setup and
 hold are timed in a session each. The partitions' constraints give their
 macros' cell delays 10%, since the macros have a typical view only, so the
 flat run sets the same derates. They hold no other exception inside. The
-port budgets count from the mean clock arrival at every register of the
-flat design.
+top's port budgets count from the mean clock arrival at the top's own
+registers, as in the top's sign-off, where the partitions are views, so the
+partitions' registers are hidden from the constraints while they are read.
 
 Clock insertion is taken midway between the early and late arrival of the
 rising edge at each register clock pin of ``clk``. Macros and clock gates
 are no sinks of a tree and are left out. The crossing paths are those
-through any pin of a partition, up to ten to each endpoint, and their skew
-is judged between two registers. Paths from or to a port, a macro or a
-clock gate are only counted. The bound is the specification's rule for
-port registers, which must stand within 5% of the period or 30 ps of their
-level's mean arrival. At 1.111 ns the share of the period, 55.6 ps, is the
-wider. Each level's port budgets count from its mean, so a partition whose
-mean stands further from the top's, or a crossing whose two ends differ by
-more, spends time that no budget gave it. The hold uncertainty of 10 ps is
-no bound here, since the flat hold check times every crossing with its own
-clock arrivals.
+through any pin of a partition, up to a hundred to each endpoint, and their
+skew is judged once for each pair of registers that they join. Paths from or
+to a port, a macro or a clock gate are only counted. The bound is the
+specification's rule for port registers, which must stand within 5% of the
+period or 30 ps of their level's mean arrival. At 1.111 ns the share of the
+period, 55.6 ps, is the wider. Each level's port budgets count from its
+mean, so a partition whose mean stands further from the top's, or a crossing
+whose two ends differ by more, spends time that no budget gave it. The hold
+uncertainty of 10 ps is no bound here, since the flat hold check times every
+crossing with its own clock arrivals.
 
 Utilization is counted as ``report_design_area`` counts it and held to the
 tolerance of the placed floorplan check. Fill and decap cells, which the

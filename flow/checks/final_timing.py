@@ -51,13 +51,13 @@ def clock_levels(corners):
             raise ValueError(f"{len(figures['skews'])} crossing skews listed at {corner}, {paths} counted")
         name = CORNERS[corner]
         parts.append(f"{name}: top {top:.1f} ps, {farthest} {offsets[farthest]:+.1f} ps from it, "
-                     f"crossing skew {skew:+.1f} ps over {paths} paths ({figures['crossing_skew_pair']})")
+                     f"crossing skew {skew:+.1f} ps over {paths} register pairs ({figures['crossing_skew_pair']})")
         if far := [f"{level} {offset:+.1f}" for level, offset in offsets.items() if abs(offset) > bound]:
             faults.append(f"insertion of {', '.join(far)} ps from the top's at {name}")
         if paths == 0:
-            faults.append(f"no crossing path timed at {name}")
+            faults.append(f"no crossing register pair timed at {name}")
         if over:
-            faults.append(f"{over} crossing paths with skew over the bound at {name}, the worst {skew:+.1f} ps")
+            faults.append(f"{over} crossing register pairs with skew over the bound at {name}, the worst {skew:+.1f} ps")
     text = "; ".join(parts) + f"; bound {bound:.1f} ps"
     return bool(faults), (", ".join(faults) + "; " if faults else "") + text
 

@@ -26,10 +26,24 @@ foreach {path spef} $::env(TIMING_PARTITION_SPEFS) {
   read_spef -path $path $spef
 }
 
-# the top's constraints on the built trees. The port budgets then count from
-# the mean arrival at every register of the flat design, partitions included.
+# the top's constraints on the built trees. The top's sign-off counts its
+# port budgets from the mean clock arrival at its own registers, with the
+# partitions as views. The partitions' registers are hidden from the
+# constraints while they are read, so that the ports keep that reference.
 set clock_tree_built 1
+rename all_registers all_registers_flat
+proc all_registers {args} {
+  global partitions
+  lmap pin [all_registers_flat {*}$args] {
+    if {[lindex [split [get_full_name $pin] /] 0] in $partitions} {
+      continue
+    }
+    set pin
+  }
+}
 read_sdc $::env(LEVEL_SDC)
+rename all_registers ""
+rename all_registers_flat all_registers
 set_propagated_clock [all_clocks]
 
 # The partitions' macros have a typical view only, and the partitions'
@@ -113,16 +127,18 @@ foreach level [concat top $partitions] {
     [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# paths through a partition's pins, up to ten to an endpoint, and the skew
-# between their launching and capturing registers. Paths from or to a port,
-# a macro or a clock gate are counted apart.
+# paths through a partition's pins, up to a hundred to an endpoint, and
+# the skew between their launching and capturing registers, once for each
+# pair of registers. Paths from or to a port, a macro or a clock gate are
+# counted apart.
 set boundary {}
 foreach name $partitions {
   lappend boundary {*}[get_pins $name/*]
 }
 set crossing [find_timing_paths -through $boundary -path_delay $check -group_path_count 200000 \
-  -endpoint_path_count 10 -unique_paths_to_endpoint]
+  -endpoint_path_count 100 -unique_paths_to_endpoint]
 set skews [open ${out}_crossing.tsv w]
+set seen [dict create]
 set counted 0
 set from_ports 0
 set gates 0
@@ -141,6 +157,11 @@ foreach end $crossing {
     incr gates
     continue
   }
+  set pair [list $launch_cell $capture_cell]
+  if {[dict exists $seen $pair]} {
+    continue
+  }
+  dict set seen $pair 1
   incr counted
   set skew [expr {[dict get $latency $capture_cell] - [dict get $latency $launch_cell]}]
   puts $skews [format "%.1f\t%s\t%s" $skew [get_full_name $launch] [get_full_name $capture]]
