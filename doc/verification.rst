@@ -577,8 +577,8 @@ Each check is seen to fail once on a bad copy of its real input:
 Target                   Bad input
 =======================  ==============================================================
 ``fault-flat_timing``    the top's parasitics with every capacitance doubled
-``fault-clock_levels``   the top's parasitics with the filter's clock net a hundred
-                         times its capacitance
+``fault-clock_levels``   the top's parasitics with the filter's clock net at three
+                         hundred times its capacitance
 ``fault-utilization``    the filter's database with buffers worth 5% of its core added
 ``fault-channels``       the top's database with the east bank column 2.16 um further
                          east

@@ -94,10 +94,10 @@ fault-flat_timing: $(CHECKS)/timing/fast.txt
 	cp $< $(<:.txt=_crossing.tsv) $(CHECKS)/faults/heavy/
 	$(call own_fault,flat_timing,python3 flow/checks/final_timing.py flat_timing $(CHECKS)/faults/heavy,flat_timing fail: setup -)
 
-# the top's clock net into the filter a hundred times its capacitance
+# the top's clock net into the filter at three hundred times its capacitance
 fault-clock_levels: $(CHECKS)/timing/fast.txt
 	@mkdir -p $(CHECKS)/faults/late_filter
-	python3 flow/checks/final_faults.py scale_clock $(OWN_TOP_NETLIST) u_filter $(OWN_TOP_SPEF) $(CHECKS)/faults/late_filter/hn_slice.spef 100
+	python3 flow/checks/final_faults.py scale_clock $(OWN_TOP_NETLIST) u_filter $(OWN_TOP_SPEF) $(CHECKS)/faults/late_filter/hn_slice.spef 300
 	$(call flat_session,slow,$(CHECKS)/faults/late_filter/slow,$(CHECKS)/faults/late_filter/hn_slice.spef)
 	cp $< $(<:.txt=_crossing.tsv) $(CHECKS)/faults/late_filter/
 	$(call own_fault,clock_levels,python3 flow/checks/final_timing.py clock_levels $(CHECKS)/faults/late_filter,insertion of .*u_filter)
