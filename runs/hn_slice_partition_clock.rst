@@ -114,7 +114,42 @@ timing views, not sign-off's and not flat. The drop from +36.4 to +1.9 ps
 comes with the resized partitions and the step together, and these runs do
 not part the two.
 
-Not settled: the port path from ``chi_rsp_out_lcrdv`` and the status-lane
-stages, and the flat timing, the clock levels and the channels of the routed
-top with the step, which wait for the own checks, and the top's whole
-sign-off.
+Checks on the top with the step
+-------------------------------
+
+The own checks on the routed top of 2ac360c, as they stand at 26d6b62, judge
+crossing skew once for each pair of registers and time the flat slice
+against the port reference of the top's own sign-off, so their counts are
+not those of the check on the top of fbc4275. Channels, SLVT share (2.5%) and
+spare cells (4.65%, the farthest cell 15.1 um from a spare flip-flop) pass::
+
+  flat_timing fail: setup -43.1 ps at SS (chi_rsp_out_lcrdv -> u_egress.u_cmp.link_credit_q$_SDFF_PP0_/D, 47 endpoints miss), hold -30.8 ps at FF (spare_5_1_2_sdfh_0/QN -> scan_out[27], 5 endpoints miss)
+  clock_levels fail: 47 crossing register pairs with skew over the bound at SS, the worst -62.8 ps; SS: top 888.9 ps, u_filter -24.4 ps from it, crossing skew -62.8 ps over 9412 register pairs (u_bank2/stat_entries[2]$_SDFFE_PP0P_/QN -> gen_status_lanes[2].u_status_stage.gen_pipe.gen_stage[0].data_q[2]$_DFF_P_/D); FF: top 508.8 ps, u_filter -18.1 ps from it, crossing skew -47.4 ps over 9412 register pairs (...); bound 55.6 ps
+
+Each partition's mean insertion now lies within 24.4 ps of the top's at SS,
+where the banks of column 0 stood 30.7 ps early on the top of fbc4275. Of the
+47 register pairs over the bound, 38 run from the column-0 banks' snoop
+outputs into the top's snoop merge of column 0 and 9 from the banks' status
+outputs into the top's status lanes. Every failing flat path starts or ends
+at a port of the top.
+
+Sign-off's slack and clocks checks alone, run on the same layout, fail on the
+same input path and on the register crossing's synchronizers::
+
+  FAIL  slack        41 of 42 items passed, 326 s
+          fail setup/func/SS: -0.040687 ns (at least 0), chi_rsp_out_lcrdv to u_egress.u_cmp.link_credit_q$_SDFF_PP0_/D; 46 of 15162 endpoints miss, by 0.535 ns in all
+  FAIL  clocks       14 of 16 items passed, 710 s
+          fail port_skew/func/SS/clk: 0.080896 ns (at most 0.05555), u_reg_crossing.u_request_sync.q$_DFF_P_/CLK at 0.8438, mean 0.9247; 11 of 340 port registers over
+          fail port_skew/func/TT/clk: 0.062585 ns (at most 0.05555), u_reg_crossing.u_request_sync.q$_DFF_P_/CLK at 0.6159, mean 0.6785; 11 of 340 port registers over
+
+Sign-off read -40.7 ps where the flow's final report read +1.9 ps. The flow
+had chosen the register that sets the port budgets on placed wires, and on
+routed wires that register ended 50 to 90 ps early of the mean, so its last
+repair timed the CHI inputs about 40 ps better than sign-off does. From
+ce82b4d the flow reads the top's constraints again on the extracted routed
+wires before that repair. The hold at FF passes in sign-off at +3.8 ps.
+
+Not settled: the CHI input paths and the port registers of the register
+crossing on a top routed with ce82b4d, the snoop and status crossings over
+the skew bound, the five scan outputs that miss hold in the flat run, and the
+top's whole sign-off.

@@ -186,10 +186,10 @@ variants in the build folder and changed no committed setting.
    * - :doc:`hn_slice_partition_clock`
      - hn_slice
      - 2ac360c
-     - GDS
-     - +1.9
-     - 0
-     - +5.8
+     - GDS, sign-off slack and clocks only (FAIL)
+     - -40.7 / +1.9
+     - -535 / 0
+     - +3.8 / +5.8
      - 221
      - 0
      - 102,291 (76%)
