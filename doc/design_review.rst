@@ -135,7 +135,8 @@ Findings of the first review
        in *Plan of the slice*; the own channel check on the routed top
      - The filter routes with its 10 um west edge gap. The top routes with no
        violation after 233 (fbc4275) and 221 (2ac360c) tracks of global route
-       overflow, and its channels measure 11.88 to 11.988 um (fbc4275).
+       overflow, and its channels measure 11.88 to 11.988 um (fbc4275 and
+       2ac360c).
    * - DR-14
      - The IR-drop split fails at the top.
      - serious

@@ -89,22 +89,18 @@ partitions, so the 12 um limit on channels does not bind it.
 Channels
 --------
 
-==============================  ===================  ===================
-Channel                         fbc4275, measured    2ac360c, planned
-==============================  ===================  ===================
-north, over ``u_bank0`` and     11.880               11.880
-``u_bank2``
-spine, between the bank rows    11.880               11.880
-south, under ``u_bank1`` and    11.880               11.880
-``u_bank3``
-column, between the columns     11.988               11.880
-filter, column 1 to the filter  11.988               11.988
-==============================  ===================  ===================
+======================================  ==========  ==========
+Channel (um)                            fbc4275     2ac360c
+======================================  ==========  ==========
+north, over ``u_bank0``, ``u_bank2``    11.880      11.880
+spine, between the bank rows            11.880      11.880
+south, under ``u_bank1``, ``u_bank3``   11.880      11.880
+column, between the columns             11.988      11.880
+filter, column 1 to ``u_filter``        11.988      11.988
+======================================  ==========  ==========
 
-The first column is the own channel check on the routed top of fbc4275
-(10 channels, the widest 11.988 um from ``u_bank3`` to ``u_filter``, against
-the specification's 12 um). The second follows from the places above and the
-partitions' dies, and waits for the check on the routed top of 2ac360c.
+Both columns are the own channel check on the routed top, which finds the
+ten channels and holds each to the specification's 12 um.
 
 Top-level signals cross the die only in the channels, because M7 runs
 vertically and the partitions use M1 to M6. ASAP7 has six M2 tracks in each
