@@ -74,5 +74,7 @@ to 825.93 x 166.32 um, and each partition's timing views and abstracts are
 made again, so the top's placement and tree change with them (*Partition
 clock delay at the top*).
 
-Not checked yet: the whole sign-off of either resized partition, and the
-drop at each level on these layouts, which the own split check needs.
+The resized bank gives ``SIGNOFF PASS`` (*Bank sign-off on its resized
+core*). The whole sign-off of the resized filter, and the drop split between
+the top and its worst partition, which needs every level's run on these
+layouts, are not in this record.

@@ -93,6 +93,16 @@ variants in the build folder and changed no committed setting.
      - 0
      - 0
      - 4,593 (46%)
+   * - :doc:`hn_bank_signoff_pass`
+     - hn_bank
+     - 7ad44f6
+     - GDS, whole sign-off (PASS)
+     - +19.8 / +22.9
+     - 0
+     - +9.7 / +10.0
+     - 0
+     - 0
+     - 4,593 (46%)
    * - :doc:`hn_filter_global_route`
      - hn_filter
      - 883a1c6
