@@ -149,7 +149,42 @@ repair timed the CHI inputs about 40 ps better than sign-off does. From
 ce82b4d the flow reads the top's constraints again on the extracted routed
 wires before that repair. The hold at FF passes in sign-off at +3.8 ps.
 
-Not settled: the CHI input paths and the port registers of the register
-crossing on a top routed with ce82b4d, the snoop and status crossings over
-the skew bound, the five scan outputs that miss hold in the flat run, and the
-top's whole sign-off.
+Port budgets on routed wires
+----------------------------
+
+The top of 2ac360c was routed again from its global route with the flow of
+ce82b4d. Detailed routing left no violation. After reading the constraints
+again on extracted wires the router read +75.0 ps of setup and -46.6 ps of
+hold, and its repair kept +59.8 ps and +5.8 ps after its first round, with
+the three rounds after it undone. Sign-off's slack check now passes, and its
+clocks check still fails on the register crossing alone::
+
+  PASS  slack        42 of 42 items passed, 274 s
+  FAIL  clocks       14 of 16 items passed, 602 s
+          fail port_skew/func/SS/clk: 0.080514 ns (at most 0.05555), u_reg_crossing.u_request_sync.q$_DFF_P_/CLK at 0.8437, mean 0.9242; 11 of 340 port registers over
+          fail port_skew/func/TT/clk: 0.062298 ns (at most 0.05555), u_reg_crossing.u_request_sync.q$_DFF_P_/CLK at 0.6158, mean 0.6781; 11 of 340 port registers over
+  figures: period_ns=1.111 setup_slack_ns=0.072193 hold_slack_ns=0.004943
+
+==============================  ========================  ========================
+Figure                          2ac360c                   ce82b4d
+==============================  ========================  ========================
+setup, slow, sign-off (ps)      -40.7 (46 endpoints)      +72.2
+hold, fast, sign-off (ps)       +3.8                      +4.9
+port skew, slow (ps)            80.9 (11 registers)       80.5 (11 registers)
+setup, flow's final report      +1.9                      -7.8
+hold, flow's final report       +5.8                      -17.1
+design area (um2)               102,291                   102,276
+==============================  ========================  ========================
+
+The flow's final report of ce82b4d disagrees with sign-off. Its worst setup
+path runs from ``reg_addr[4]`` on ``mgmt_clk`` and its worst hold path from
+``chi_req_out_lcrdv`` into ``u_egress.u_mrd.link_credit_q``, both from ports,
+while sign-off times every port path within its budget. The cause is not
+settled. The 11 port registers over the skew bound are the register
+crossing's synchronizers, which the tree clocks 80 ps ahead of the top's
+mean at the slow corner.
+
+Not settled: the port skew of the register crossing's synchronizers, the
+disagreement of the flow's final report with sign-off, the snoop and status
+crossings over the skew bound and the five scan outputs that missed hold in
+the flat run of 2ac360c, and the top's whole sign-off.

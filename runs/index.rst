@@ -203,3 +203,13 @@ variants in the build folder and changed no committed setting.
      - 221
      - 0
      - 102,291 (76%)
+   * - :doc:`hn_slice_partition_clock`
+     - hn_slice
+     - ce82b4d
+     - GDS, sign-off slack and clocks only (FAIL)
+     - +72.2 / -7.8
+     - 0 / -7.8
+     - +4.9 / -17.1
+     - 221
+     - 0
+     - 102,276 (76%)
