@@ -157,7 +157,7 @@ ce82b4d. Detailed routing left no violation. After reading the constraints
 again on extracted wires the router read +75.0 ps of setup and -46.6 ps of
 hold, and its repair kept +59.8 ps and +5.8 ps after its first round, with
 the three rounds after it undone. Sign-off's slack check now passes, and its
-clocks check still fails on the register crossing alone::
+clocks check still fails on 11 port registers::
 
   PASS  slack        42 of 42 items passed, 274 s
   FAIL  clocks       14 of 16 items passed, 602 s
@@ -180,11 +180,11 @@ The flow's final report of ce82b4d disagrees with sign-off. Its worst setup
 path runs from ``reg_addr[4]`` on ``mgmt_clk`` and its worst hold path from
 ``chi_req_out_lcrdv`` into ``u_egress.u_mrd.link_credit_q``, both from ports,
 while sign-off times every port path within its budget. The cause is not
-settled. The 11 port registers over the skew bound are the register
-crossing's synchronizers, which the tree clocks 80 ps ahead of the top's
-mean at the slow corner.
+settled. The worst of the 11 port registers over the skew bound is the
+register crossing's request synchronizer, which the tree clocks 80.5 ps ahead
+of the top's mean at the slow corner.
 
-Not settled: the port skew of the register crossing's synchronizers, the
+Not settled: the port skew of the 11 port registers, the
 disagreement of the flow's final report with sign-off, the snoop and status
 crossings over the skew bound and the five scan outputs that missed hold in
 the flat run of 2ac360c, and the top's whole sign-off.
