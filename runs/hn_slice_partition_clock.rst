@@ -134,7 +134,8 @@ outputs into the top's status lanes. Every failing flat path starts or ends
 at a port of the top.
 
 Sign-off's slack and clocks checks alone, run on the same layout, fail on the
-same input path and on the register crossing's synchronizers::
+same input path and on 11 port registers, the worst of them in the register
+crossing::
 
   FAIL  slack        41 of 42 items passed, 326 s
           fail setup/func/SS: -0.040687 ns (at least 0), chi_rsp_out_lcrdv to u_egress.u_cmp.link_credit_q$_SDFF_PP0_/D; 46 of 15162 endpoints miss, by 0.535 ns in all
