@@ -74,13 +74,13 @@ east region             813.930, 0         register block and scan pins (12.0 um
 
 The places are those of the floorplan of 2ac360c, on the partitions of
 7ad44f6. The die is 825.93 by 166.32 um (aspect 4.97). Its height is two bank
-rows and three channels (3 x 11.88 + 2 x 65.34 um), where each channel is the 12 um
-limit rounded down to the 0.27 um row. Its width adds the west region, the two
-bank columns, the filter, the east region and the channels between them. The
-west and east regions are sized from their units' area at 40% over the die's
-height, with one channel's width as a minimum. Banks sit on a 0.432 um grid so
-that their M5 pins land on tracks, and the filter on a 0.192 um grid for its M4
-and M6 pins.
+rows and three channels (3 x 11.88 + 2 x 65.34 um), where each channel is the
+12 um limit rounded down to the 0.27 um row. Its width adds the west region,
+the two bank columns, the filter, the east region and the channels between
+them. The west and east regions are sized from their units' area at 40% over
+the die's height, with one channel's width as a minimum. Banks sit on a 0.432
+um grid so that their M5 pins land on tracks, and the filter on a 0.192 um
+grid for its M4 and M6 pins.
 
 The filter is 127.44 um tall, so the south channel is 37.63 um tall under it.
 That space holds top-level wiring and spare cells. It is not between two
@@ -194,21 +194,21 @@ joined to the M6 straps. Without them sign-off read 1.19% of drop at the
 macro, and with them 0.255% (*Bank payload macro straps and the bank's whole
 sign-off*).
 
-The top's rows lie in 12 um channels up to 160 um long, along which their
-thin rails would drop far. They have M1 rails alone, and an M3 strap crosses
-every channel and region every 10.8 um and joins all of them. A VDD and a VSS
-strap on M6 run along the middle of each horizontal channel and at two heights
+The top's rows lie in 12 um channels up to 160 um long, along which their thin
+rails would drop far. They have M1 rails alone, and an M3 strap crosses every
+channel and region every 10.8 um and joins all of them. A VDD and a VSS strap
+on M6 run along the middle of each horizontal channel and at two heights
 between, which exist only in the regions and vertical channels, and M7 straps
-every 10.8 um feed them from M8 and M9. The M6 straps stop short of the
-filter at the heights of its lane pins, which stand on every M4 and M6 track
-of two bands of its west edge. No stack of vias runs from the rails to M7, so
-the channels keep their tracks on M2 to M5. Over the partitions, M7
-straps every 10.8 um drop onto their M6 straps. M8 (12.5 um pitch) and M9
-carry the power from the bumps. Bumps stand in columns on a 25 um pitch, VDD
-and VSS alternating, each over an M9 strap, and each is given to sign-off as
-four points along its strap under the 16 um pad. The floorplan writes the bump list, and the
-sources of sign-off's drop check are generated from it, so that they follow
-the outline when a partition changes size.
+every 10.8 um feed them from M8 and M9. The M6 straps stop short of the filter
+at the heights of its lane pins, which stand on every M4 and M6 track of two
+bands of its west edge. No stack of vias runs from the rails to M7, so the
+channels keep their tracks on M2 to M5. Over the partitions, M7 straps every
+10.8 um drop onto their M6 straps. M8 (12.5 um pitch) and M9 carry the power
+from the bumps. Bumps stand in columns on a 25 um pitch, VDD and VSS
+alternating, each over an M9 strap, and each is given to sign-off as four
+points along its strap under the 16 um pad. The floorplan writes the bump
+list, and the sources of sign-off's drop check are generated from it, so that
+they follow the outline when a partition changes size.
 
 The static IR-drop limit of 3% per rail is shared: 2.5% for the top's grid and
 0.5% for each partition's grid.
@@ -221,9 +221,9 @@ Level           Drop, VDD / VSS   Limit           Run
 ``hn_slice``    not yet run       2.5%
 ==============  ================  ==============  =========================
 
-Sign-off takes 3 mW for each
-``fakeram_256x128`` and 1.5 mW for each ``fakeregfile_64x64``. The filter's
-macro band draws about 1.6 W/mm2, which sets the bump pitch over it.
+Sign-off takes 3 mW for each ``fakeram_256x128`` and 1.5 mW for each
+``fakeregfile_64x64``. The filter's macro band draws about 1.6 W/mm2, which
+sets the bump pitch over it.
 
 Test
 ----
