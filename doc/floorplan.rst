@@ -107,11 +107,11 @@ vertically and the partitions use M1 to M6. ASAP7 has six M2 tracks in each
 0.27 um row, and the router derates M2 to M6 by a quarter and M7, which holds
 no cell pin, by a tenth, so an 11.88 um channel offers about 523 usable tracks
 along it. The loads below are counted from the global route of the placed top
-of 2e7c21a, on every layer that a net crosses the cut on. Each bank's filter lanes are 218
-pins: lookups 47, updates 59, lookup and update credits 8, eviction done 1,
-results 44, acknowledges 8, wakes 12 and evictions 39. A pair of banks in one
-row brings 436 lane signals into the outer channel beside column 1, against
-the plan's first estimate of about 150 a bank.
+of 2e7c21a, on every layer that a net crosses the cut on. Each bank's filter
+lanes are 218 pins: lookups 47, updates 59, lookup and update credits 8,
+eviction done 1, results 44, acknowledges 8, wakes 12 and evictions 39. A pair
+of banks in one row brings 436 lane signals into the outer channel beside
+column 1, against the plan's first estimate of about 150 a bank.
 
 ==================================  =====  =======  ======
 Cut                                 Nets   Tracks   Usage
@@ -165,12 +165,14 @@ clocked the partitions 20 to 69 ps ahead of the top's registers. After the
 tree and ahead of its repair, each partition's clock pin gets up to a few
 delay buffers beside it, so that the middle of its view's paths falls 10 ps
 (slow) and 3 ps (fast) before the mean arrival at the top's own registers
-(*Partition clock delay at the top*). The repairs keep these buffers. The tree's nets have no wider spacing
-rule, because the egress buffers' clock gates each drive flip-flops along much
-of the spine and their trees run there side by side. In each partition the
-SRAM clock pins hang on the register tree through a buffer of their own, so
-that the macros are clocked with their flip-flops and not ahead of them. The
-tree's skew is bounded at 50 ps. ``mgmt_clk`` serves only the east region.
+(*Partition clock delay at the top*). The repairs keep these buffers.
+
+The tree's nets have no wider spacing rule, because the egress buffers' clock
+gates each drive flip-flops along much of the spine and their trees run there
+side by side. In each partition the SRAM clock pins hang on the register tree
+through a buffer of their own, so that the macros are clocked with their
+flip-flops and not ahead of them. The tree's skew is bounded at 50 ps.
+``mgmt_clk`` serves only the east region.
 
 The main reset's synchronizer stands beside ``rst_n``. Its output reaches
 the west region, each bank column, the filter and the east region through a
