@@ -120,7 +120,10 @@ module hn_tb_tests
     env.generator = GEN_NONE;
     wait_idle({what, ", before the flush"}, 40000);
     while (env.flush_all(6) > 0) wait_idle({what, ", flush"}, 40000);
-    cycles(300);
+
+    // the link credits come back, then the entries' last filter updates
+    for (int waited = 0; waited < 300 && (env.req_credits != REQ_IN_CREDITS || env.rsp_credits != RSP_IN_CREDITS); waited++) @(posedge clk);
+    cycles(60);
     if (env.req_credits != REQ_IN_CREDITS || env.rsp_credits != RSP_IN_CREDITS)
       env.fail($sformatf("%s: the bench holds %0d request and %0d response credits when idle, expected %0d and %0d",
                          what, env.req_credits, env.rsp_credits, REQ_IN_CREDITS, RSP_IN_CREDITS));
