@@ -185,7 +185,12 @@ settled. The worst of the 11 port registers over the skew bound is the
 register crossing's request synchronizer, which the tree clocks 80.5 ps ahead
 of the top's mean at the slow corner.
 
+The own checks on this layout, at e223431, find the flat slice met and the
+same crossings over the skew bound::
+
+  flat_timing pass: setup +20.0 ps at SS (u_filter/lookup_index_q[47]$_DFF_P_/QN -> u_filter/u_group1_word2.u_macro/addr_in[4]), hold +5.8 ps at FF (...)
+  clock_levels fail: 47 crossing register pairs with skew over the bound at SS, the worst -62.0 ps; SS: top 888.6 ps, u_filter -24.7 ps from it, crossing skew -62.0 ps over 9412 register pairs (u_bank2/stat_entries[2]$_SDFFE_PP0P_/QN -> gen_status_lanes[2].u_status_stage.gen_pipe.gen_stage[0].data_q[2]$_DFF_P_/D); FF: (...) crossing skew -47.4 ps; bound 55.6 ps
+
 Not settled: the port skew of the 11 port registers, the
-disagreement of the flow's final report with sign-off, the snoop and status
-crossings over the skew bound and the five scan outputs that missed hold in
-the flat run of 2ac360c, and the top's whole sign-off.
+disagreement of the flow's final report with sign-off, the 47 snoop and
+status crossings over the skew bound, and the top's whole sign-off.
