@@ -41,6 +41,8 @@ set target [dict get $targets $level]
 
 # utilization: cells, taps and macros over the core
 set cell_area 0.0
+set macro_area 0.0
+set tap_area 0.0
 set spare_area 0.0
 set macros {}
 set vt_counts [dict create R 0 L 0 SL 0]
@@ -49,8 +51,12 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
     continue
+  }
+  if {[string match TAPCELL* [$master getName]]} {
+    set tap_area [expr {$tap_area + $area}]
   }
   if {[string match spare_* [$inst getName]]} {
     set spare_area [expr {$spare_area + $area}]
@@ -59,8 +65,18 @@ foreach inst [$block getInsts] {
     dict incr vt_counts $vt
   }
 }
+# The core is sized for the cell area that the tree, the repairs and the
+# hold buffers of the scan shift paths add after placement, so the placed
+# figure takes that growth from the level's settings before it is judged.
+set growth 0.0
+set settings [open flow/$level/config.mk]
+foreach line [split [read $settings] "\n"] {
+  regexp {^export LAYOUT_GROWTH = ([0-9.]+)$} $line -> growth
+}
+close $settings
+set logic_area [expr {$cell_area - $macro_area - $tap_area}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * $cell_area / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $growth * $logic_area) / $core_area}]
 if {abs($utilization - [dict get $target utilization]) > 3.0} {
   fault [format "utilization %.1f%%, target %d%%" $utilization [dict get $target utilization]]
 }
