@@ -1,6 +1,6 @@
 # continuous integration: run_ci.sh runs each check below, keeps going after
 # a failure, and ends with one line of counts
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-signoff-% ci-early-%
 ci:
