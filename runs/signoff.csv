@@ -11,15 +11,39 @@ hn_bank-a0,bench_util_req_out_pct,49.8
 hn_bank-a0,bench_util_rsp_in_pct,72
 hn_bank-a0,bench_util_rsp_out_pct,49.5
 hn_bank-a0,bench_util_snp_out_pct,1.2
-hn_bank-a0,cell_area_um2,4316.58
-hn_bank-a0,core_area_um2,9058.23
-hn_bank-a0,die_area_um2,9517.91
+hn_bank-a0,cell_area_um2,4326.15
+hn_bank-a0,core_area_um2,9975.87
+hn_bank-a0,die_area_um2,10458.1
 hn_bank-a0,excepted_endpoints,0
 hn_bank-a0,exceptions,2
-hn_bank-a0,hold_slack_ns,0.007665
+hn_bank-a0,hold_slack_ns,0.009729
 hn_bank-a0,period_ns,1.111
-hn_bank-a0,power_mw,9.76225
-hn_bank-a0,setup_slack_ns,0.017181
+hn_bank-a0,power_mw,9.75566
+hn_bank-a0,setup_slack_ns,0.019828
 hn_bank-a0,synth_cells,21943
 hn_bank-a0,timed_endpoints,23900
-hn_bank-a0,wire_length_um,165453
+hn_bank-a0,wire_length_um,165852
+hn_filter-a0,bench_cycles,6277
+hn_filter-a0,bench_latency_cycles_max,13
+hn_filter-a0,bench_requests_per_kcycle,1000
+hn_filter-a0,bench_stride_16_requests_per_kcycle,1000
+hn_filter-a0,bench_stride_1_requests_per_kcycle,1000
+hn_filter-a0,bench_stride_2_requests_per_kcycle,1000
+hn_filter-a0,bench_stride_64_requests_per_kcycle,1000
+hn_filter-a0,bench_util_req_in_pct,100
+hn_filter-a0,bench_util_req_out_pct,49.8
+hn_filter-a0,bench_util_rsp_in_pct,72
+hn_filter-a0,bench_util_rsp_out_pct,49.5
+hn_filter-a0,bench_util_snp_out_pct,1.2
+hn_filter-a0,cell_area_um2,6307.21
+hn_filter-a0,core_area_um2,54066.8
+hn_filter-a0,die_area_um2,55274.3
+hn_filter-a0,excepted_endpoints,0
+hn_filter-a0,exceptions,2
+hn_filter-a0,hold_slack_ns,0.010803
+hn_filter-a0,period_ns,1.111
+hn_filter-a0,power_mw,97.0301
+hn_filter-a0,setup_slack_ns,0.01359
+hn_filter-a0,synth_cells,28026
+hn_filter-a0,timed_endpoints,34340
+hn_filter-a0,wire_length_um,655352
