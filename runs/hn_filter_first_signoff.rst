@@ -69,6 +69,5 @@ traced the GDS to the cells' pins without device extraction, and the power
 of the macros, which draw 90 of the 96.8 mW, rests on their Liberty and the
 specification's 3 mW each. The figures written to ``runs/signoff.csv`` were
 not compared with earlier ones, since there were none. The layout of this
-run was then replaced by the resized filter of 7ad44f6 (*Partition cores
-sized for layout growth*), whose whole sign-off is recorded below when it has
-run.
+run was then replaced by the resized filter of 7ad44f6 (*Filter sign-off on
+its resized core*).

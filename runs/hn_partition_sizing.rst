@@ -75,6 +75,6 @@ made again, so the top's placement and tree change with them (*Partition
 clock delay at the top*).
 
 The resized bank gives ``SIGNOFF PASS`` (*Bank sign-off on its resized
-core*). The whole sign-off of the resized filter, and the drop split between
-the top and its worst partition, which needs every level's run on these
-layouts, are not in this record.
+core*), and the resized filter passes every check but its mutants (*Filter
+sign-off on its resized core*). The drop split between the top and its worst
+partition needs the top's whole run as well.

@@ -163,6 +163,16 @@ variants in the build folder and changed no committed setting.
      - 25
      - 0
      - 29,010 (54%)
+   * - :doc:`hn_filter_resized_signoff`
+     - hn_filter
+     - 7ad44f6
+     - GDS, whole sign-off (OPEN)
+     - +13.6 / +4.8
+     - 0
+     - +10.8 / +11.1
+     - 25
+     - 0
+     - 29,010 (54%)
    * - :doc:`hn_slice_global_route`
      - hn_slice
      - a1be78a
