@@ -143,8 +143,8 @@ Findings of the first review
      - 2.5% for the top and 0.5% for each partition; bumps given as points
        over their pads; finer bump pitch over the filter if needed.
      - signoff ir at each level
-     - Bank 0.255% and 0.251% (7ad44f6), filter 0.476% and 0.447%
-       (fbc4275), against 0.5%. The top's run and the split check wait.
+     - Bank 0.255% and 0.251%, filter 0.459% and 0.377% (both 7ad44f6),
+       against 0.5%. The top's run and the split check wait.
    * - DR-15
      - The single inbound and outbound response channels cannot carry a
        request's responses every cycle.

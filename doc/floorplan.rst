@@ -219,7 +219,7 @@ The static IR-drop limit of 3% per rail is shared: 2.5% for the top's grid and
 Level           Drop, VDD / VSS   Limit           Run
 ==============  ================  ==============  =========================
 ``hn_bank``     0.255% / 0.251%   0.5%            whole sign-off, 7ad44f6
-``hn_filter``   0.476% / 0.447%   0.5%            whole sign-off, fbc4275
+``hn_filter``   0.459% / 0.377%   0.5%            whole sign-off, 7ad44f6
 ``hn_slice``    not yet run       2.5%
 ==============  ================  ==============  =========================
 
