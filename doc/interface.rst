@@ -88,7 +88,7 @@ Bits       Field         Use on input / on output (ReadNoSnp)
 48:37      ReturnTxnID   ignored / requester's TxnID
 55:49      Opcode        see opcode table
 58:56      Size          stored, not checked / 3'b110 (64 bytes)
-102:59     Addr          line address in bits 43:6 / line address, 6'b0
+102:59     Addr          line address in bits 43:6, 5:0 ignored / line address, 6'b0
 103        NS            copied
 104        LikelyShared  stored / 0
 105        AllowRetry    see retries / 0
@@ -104,22 +104,25 @@ Bits       Field         Use on input / on output (ReadNoSnp)
 
 Response flit (``chi_rsp_in_flit`` and ``chi_rsp_out_flit``):
 
-=========  ============
-Bits       Field
-=========  ============
-3:0        QoS
-10:4       TgtID
-17:11      SrcID
-29:18      TxnID
-34:30      Opcode
-36:35      RespErr
-39:37      Resp
-42:40      FwdState
-54:43      DBID
-58:55      PCrdType
-59         TraceTag
+=========  ============  ===========================
+Bits       Field         Use on input
+=========  ============  ===========================
+3:0        QoS           ignored
+10:4       TgtID         ignored
+17:11      SrcID         ignored
+29:18      TxnID         slice tag
+34:30      Opcode        see opcode table
+36:35      RespErr       ignored
+39:37      Resp          state of a snoop response
+42:40      FwdState      ignored
+54:43      DBID          ignored
+58:55      PCrdType      ignored
+59         TraceTag      ignored
 63:60      reserved
-=========  ============
+=========  ============  ===========================
+
+The slice's own response flits carry ``RespErr`` and ``FwdState`` zero. Their
+other fields are given under *Transactions*.
 
 Snoop flit (``chi_snp_out_flit``):
 
