@@ -832,6 +832,159 @@ module hn_tb_tests
     drain("misses after the waiting ones");
   endtask
 
+  // Every set of every group has a miss wait for a way once. The set's eight
+  // ways hold lines of bank 1, 2 or 3, and a miss from bank 0 evicts one of
+  // them and waits. The victim's line is read again as soon as its eviction
+  // snoop is seen, so that the read is linked behind the eviction and looks
+  // the set up after the way was freed. The miss that waited must take that
+  // way and start first, and the read must not start before it. Bank 0
+  // carries every waiting miss, so that their replays queue behind one
+  // another there while the reads come from quieter banks.
+  //
+  // Each group's sets are taken from row 255 down, the four groups side by
+  // side. A set's seventh line is read as the eviction two rows above it is
+  // seen, and its eighth as the eviction of the row above it is seen, so that
+  // each is looked up beside a free way while a miss of that row waits. A
+  // parked bit that the wait writes into the wrong row then holds the line,
+  // which nothing wakes. The lines are dropped by a main reset at the end.
+  task automatic every_set();
+    localparam int SETS = 4 * 256;
+    logic [37:0] fills[SETS][8];
+    int owner[logic [37:0]];
+    tb_request sevenths[SETS];
+    tb_request eighths[SETS];
+    tb_request misses[SETS];
+    tb_request rereads[SETS];
+    longint issued[SETS];
+    bit evicted[SETS];
+    int open[$];
+    int next_seventh[4];
+    int next_eighth[4];
+    int next_miss[4];
+    int next_fill;
+    int closed_count;
+    int seen;
+    longint released;
+
+    // six lines in each set, a way of every set at a time so that the
+    // misses go round the groups and banks
+    foreach (fills[set, way]) begin
+      fills[set][way] = set_line(set % 4, set / 4, 200 + way, 1 + set % 3);
+      owner[fills[set][way]] = set;
+    end
+    next_fill = 0;
+    while (next_fill < SETS * 6) begin
+      if (env.req_queue.size() < 8) begin
+        int set;
+        int way;
+        set = next_fill % SETS;
+        way = next_fill / SETS;
+        void'(env.issue((set + way) % 32, OPC_READSHARED, fills[set][way]));
+        next_fill++;
+      end
+      @(posedge clk);
+    end
+    wait_idle("filling every set", 40000);
+
+    foreach (misses[set]) begin
+      sevenths[set] = null;
+      eighths[set] = null;
+      misses[set] = null;
+      rereads[set] = null;
+      evicted[set] = 0;
+    end
+    foreach (next_miss[group]) begin
+      next_seventh[group] = 255;
+      next_eighth[group] = 255;
+      next_miss[group] = 255;
+    end
+    closed_count = 0;
+    seen = env.victim_lines.size();
+    while (closed_count < SETS) begin
+      foreach (next_miss[group]) begin
+        int row;
+        int set;
+
+        // the seventh line, once the row two above has a miss waiting
+        row = next_seventh[group];
+        set = 4 * row + group;
+        if (row >= 0 && (row >= 254 || evicted[set + 8])) begin
+          sevenths[set] = env.issue((set + 6) % 32, OPC_READSHARED, fills[set][6]);
+          issued[set] = env.cycle;
+          next_seventh[group]--;
+        end
+
+        // the eighth, once the row above has one
+        row = next_eighth[group];
+        set = 4 * row + group;
+        if (row >= 0 && row > next_seventh[group] && (row == 255 || evicted[set + 4])) begin
+          eighths[set] = env.issue((set + 7) % 32, OPC_READSHARED, fills[set][7]);
+          issued[set] = env.cycle;
+          next_eighth[group]--;
+        end
+
+        // and the set's own miss once both have their ways
+        row = next_miss[group];
+        set = 4 * row + group;
+        if (row >= 0 && row > next_eighth[group]) begin
+          if (sevenths[set].t_started != 0 && eighths[set].t_started != 0) begin
+            misses[set] = env.issue(set % 32, OPC_READSHARED, set_line(group, row, 208, 0));
+            issued[set] = env.cycle;
+            open.push_back(set);
+            next_miss[group]--;
+          end else if (env.cycle - issued[set] > 1000) begin
+            env.fail($sformatf("set 0x%03h: a miss beside a free way, while misses of the rows above it waited, was not served within 1000 cycles",
+                               set_of(fills[set][7])));
+            env.report_state();
+            finish_run();
+          end
+        end
+      end
+
+      // the victim read again behind its eviction
+      while (seen < env.victim_lines.size()) begin
+        logic [37:0] victim;
+        int set;
+        victim = env.victim_lines[seen];
+        seen++;
+        if (!owner.exists(victim)) continue;
+        set = owner[victim];
+        if (misses[set] != null && !evicted[set]) begin
+          int holder;
+          evicted[set] = 1;
+          holder = 0;
+          for (int way = 0; way < 8; way++) if (fills[set][way] == victim) holder = (set + way) % 32;
+          rereads[set] = env.issue((holder + 16) % 32, OPC_READSHARED, victim, 0, 1);
+        end
+      end
+
+      for (int k = open.size() - 1; k >= 0; k--) begin
+        int set;
+        set = open[k];
+        if (misses[set].phase == RQ_DONE && rereads[set] != null && rereads[set].phase == RQ_DONE) begin
+          if (rereads[set].t_started <= misses[set].t_started)
+            env.fail($sformatf("set 0x%03h: a read linked behind the eviction of line 0x%010h started at %0d, before the miss that waited for the freed way (%0d)",
+                               set_of(misses[set].line), rereads[set].line, rereads[set].t_started, misses[set].t_started));
+          open.delete(k);
+          closed_count++;
+        end else if (env.cycle - issued[set] > 4000) begin
+          env.fail($sformatf("set 0x%03h: a miss that waited for a way, or the read behind its victim's eviction, did not finish within 4000 cycles",
+                             set_of(misses[set].line)));
+          env.report_state();
+          finish_run();
+        end
+      end
+      @(posedge clk);
+    end
+    wait_idle("misses in every set", 40000);
+
+    // the filter's contents go with a main reset, and so do the core pairs' lines
+    main_reset(20, 0);
+    released = env.cycle;
+    wait_link_up(released);
+    cycles(20);
+  endtask
+
   // Every line that the filter shows with holders is read unique by a core
   // pair that holds nothing of it. The reads go round the core pairs from
   // reader, so that none sends more than six of them to one bank, because a
@@ -956,6 +1109,10 @@ module hn_tb_tests
     $display("bench: misses to full sets drew %0d RetryAcks and %0d evictions", env.model.retry_acks - held_before, env.model.victims_seen);
     verify_presence(lines, 1);
     drain("every bank full of misses");
+    check_counters();
+
+    every_set();
+    drain("every set");
     check_counters();
   endtask
 
