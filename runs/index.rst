@@ -223,3 +223,13 @@ variants in the build folder and changed no committed setting.
      - 221
      - 0
      - 102,276 (76%)
+   * - :doc:`hn_slice_first_signoff`
+     - hn_slice
+     - ce82b4d
+     - GDS, whole sign-off (five checks fail, drc running)
+     - +72.2
+     - 0
+     - +4.9
+     - 221
+     - 0
+     - 102,276 (76%)
