@@ -144,7 +144,8 @@ Findings of the first review
        over their pads; finer bump pitch over the filter if needed.
      - signoff ir at each level
      - Bank 0.255% and 0.251%, filter 0.459% and 0.377% (both 7ad44f6),
-       against 0.5%. The top's run and the split check wait.
+       against 0.5%. The top fails at 3.69% and 3.30% against 2.5% (ce82b4d),
+       at the west edge, so the split is exceeded.
    * - DR-15
      - The single inbound and outbound response channels cannot carry a
        request's responses every cycle.

@@ -220,7 +220,7 @@ Level           Drop, VDD / VSS   Limit           Run
 ==============  ================  ==============  =========================
 ``hn_bank``     0.255% / 0.251%   0.5%            whole sign-off, 7ad44f6
 ``hn_filter``   0.459% / 0.377%   0.5%            whole sign-off, 7ad44f6
-``hn_slice``    not yet run       2.5%
+``hn_slice``    3.69% / 3.30%     2.5%            whole sign-off, ce82b4d
 ==============  ================  ==============  =========================
 
 Sign-off takes 3 mW for each ``fakeram_256x128`` and 1.5 mW for each
