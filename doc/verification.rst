@@ -173,7 +173,8 @@ Plusargs                    Checks
                             forwarding snoop, an invalidation and a ReadUnique miss in every bank
                             (``latency_cycles_max``). Requesters whose SrcID has bits 6:5 set.
 ``+test=order``             Requests that meet on one line (table below).
-``+test=filter``            Full sets, victims and parked lookups (table below).
+``+test=filter``            Full sets, victims and parked lookups, and a miss that waits for a way in every
+                            set of every group (table below).
 ``+test=retry``             Full banks, RetryAck and PCrdGrant per class, credited returns racing new
                             requests, and the order of grants in every bank.
 ``+test=resets``            Each reset alone in mid-traffic and across register accesses (table below).
@@ -237,6 +238,10 @@ behind it waits for the next way, and a read of a line with a way
 is served at once
 24 misses to one full set                                           filter      DR-8
 Every bank full of misses to 16 full sets                           filter      DR-11
+A miss that waits for a way in every set of every group, with a     filter      DR-8
+read of its victim's line linked behind the eviction, which must
+start after the miss; each set's last two lines read beside free
+ways while misses of the two rows above it wait
 Every response credit returns within four cycles of its flit's      all
 capture
 Bank full of reads, every class retried, credited returns racing    retry       DR-7, DR-21
@@ -267,35 +272,49 @@ Every presence that the filter must hold after the filter cases is checked by
 a ReadUnique of each line from a core pair that holds nothing of it, so that a
 lost holder shows as a missing snoop and as two owners.
 
+The case over every set fills six ways of all 1,024 sets with lines of banks
+1 to 3. Each group's sets are then taken from row 255 down, the four groups
+side by side. A set's seventh line is read as the eviction of the row two
+above it is seen, and its eighth as the eviction of the row above it is seen,
+so that each is looked up beside a free way while a miss of that row waits,
+and each must be served. A miss from bank 0 then evicts one of the set's lines
+and waits. As soon as the eviction's snoop appears, another core pair reads
+the victim's line, so that the read is linked behind the eviction and looks
+the set up after the way was freed, and the waiting miss must start first.
+Bank 0 carries all the waiting misses, so that their replays queue there while
+the reads come from quieter banks and mostly reach the filter first, which is
+the case in which the parked bit decides who takes the way. The 8,192 lines
+are dropped by a main reset at the end, in place of the presence check.
+
 Coverage and mutants
 --------------------
 
 Sign-off measures line and branch coverage over all runs, and draws mutants of
 the RTL, at each level: the bank (as ``u_bank0``), the filter and the whole
-slice. A mutant is caught when some run fails or hangs. The figures of the
-current RTL are:
+slice. A mutant is caught when some run fails or hangs. The figures below
+come from the bench of commit 333eef5, with the slice's partitions as RTL:
 
 =========  =======  ========  ==============  ===============
 Level      Lines    Branches  Mutants caught  Control mutants
 =========  =======  ========  ==============  ===============
-hn_bank    99.8 %   99.0 %    29 of 30        19 of 20
-hn_filter  100 %    100 %     23 of 30        18 of 20
-hn_slice   99.7 %   99.3 %    28 of 30        18 of 20
+hn_bank    99.8 %   99.5 %    29 of 30        19 of 20
+hn_filter  100 %    100 %     26 of 30        19 of 20
+hn_slice   99.7 %   99.5 %    28 of 30        18 of 20
 =========  =======  ========  ==============  ===============
 
-The filter's draw falls short of the 26 of 30 that sign-off asks for. Of its
-seven survivors in the table below, four change nothing that the specification
-fixes at the ports, and the three in the parked bits show only in a race that
-the ports do not time, or in one set of 256.
+None of the filter's four survivors changes what the specification fixes at
+the ports. Three are equivalent there: the age bit of a lookup slot with the
+busy term of its update inverted, reads granted during the sweep, and bit 0 of
+a hit's state, which the bank does not read. A stuck bit of a group's lookup
+pick changes only the order and the latency of lookups under contention.
 
 The filter's parity check and the parity error count are left out of the
 coverage at the filter and slice levels, because a way fails its parity check
 only when a macro bit has flipped, which no input can cause. The rest of the
 parity log (its set, way and count registers) is counted and stays uncovered
-at the slice level for the same reason. Two bank branches are reachable but
-not reached: a parking result in the same cycle as a wake of its set, and an
-entry freed in the cycle of both an acceptance and a grant. The bench cannot
-place either cycle from the ports.
+at the slice level for the same reason. One bank branch is reachable but not
+reached: an entry freed in the cycle of both an acceptance and a grant, which
+the bench cannot place from the ports.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -317,8 +336,13 @@ Write clock of the payload macro inverted     The write address, data and enable
 A pointer bit of a group's lookup pick        Only the order in which a group reads the lookups of different
 stuck (``hn_filter_pick``)                    banks changes. That order is free, and lookup latency is bounded
                                               only without contention.
-Age bit of a bank's two lookup slots in a     Only the order of one bank's two waiting lookups in one group
-group (``hn_filter_lookup_slots``, older)     changes, and that order is free.
+Age bit of a bank's two lookup slots in a     Inverted, it changes only the order of one bank's two waiting
+group (``hn_filter_lookup_slots``, older)     lookups in one group, and that order is free. With the busy
+                                              term of its update inverted, it names the slot whose record
+                                              leaves as a new one loads. The head select passes over that
+                                              empty slot, and the next load sets the bit right, so the
+                                              mutant is equivalent while the bank keeps to its lookup
+                                              credits.
 Result lane lost to a lookup of any bank      The group reads its lookup again, as after a real conflict, so
 (``result_lost`` compare stuck)               only the latency under contention changes. The stream and
                                               workload runs still reach 1,000 requests per 1,000 cycles.
@@ -328,20 +352,12 @@ Reads granted during the sweep                No lookup or update can wait while
 One bit of a way's state in the hit state     A hit then reports shared as invalid and evicting as unique.
 (``hn_filter_compare``, ``hit_state``)        The bank uses the state only to ask whether the line is
                                               unique or evicting, which both mappings keep.
-Parked bit of a set never set, inverted, or   The bit keeps a new miss from taking a way that is freed while
-set from another set (``set_parked``)         misses of its set wait. A new miss that the mutant lets take it
-                                              looked the set up between the freeing write and the waiting
-                                              misses' replays. At the ports it cannot be told from a miss
-                                              that looked up just before the freeing write, parked, and then
-                                              won the way among the waiting misses, which is allowed. A miss
-                                              that surely looks up after the freeing, a read linked behind
-                                              the Evict that frees the way, reaches the filter after the
-                                              replays, so it shows the mutant neither. An inverted bit is
-                                              clear while misses wait, which shows only in the same race, and
-                                              a new miss after the waiting ones is still served at once. A
-                                              bit written by another set's parking shows only to a miss to
-                                              that one set of 256 while the other set parks, which no run
-                                              sweeps.
+Parked bit of a set written by the misses     A bit that the misses of another row write shows only to a
+of a row other than the two above it          first lookup of its own set while that row's misses wait. The
+(``set_parked``)                              case over every set looks each set up while the misses of the
+                                              two rows above it wait, which shows such a bit from either of
+                                              them. A bit from any other row would take a case over every
+                                              pair of rows.
 Parity failure of a way, and the clear of     Parity errors cannot be caused from the ports, so
 ``ERROR.PARITY``                              ``ERROR.PARITY`` and ``PARITY_LOG`` stay zero either way.
 Reset value of the eviction credit wake       One ``wake_credit`` pulse reaches the banks as the reset ends,
@@ -375,10 +391,11 @@ inverted (``hn_bank``)                        while one of its entries is valid.
 ============================================  =============================================================
 
 The specification's rule that a new miss never takes a way freed while misses
-of its set wait is checked only where the ports show it: by the read linked
-behind an Evict, which must not take the way that the Evict frees. The instant
-at which a way is freed is not seen at the ports, so a new miss that is not
-linked behind the freeing request may take the way without a fault.
+of its set wait is checked only where the ports show it: by a read linked
+behind the request that frees the way, an Evict or an eviction, which must not
+take that way. The instant at which a way is freed is not seen at the ports,
+so a new miss that is not linked behind the freeing request may take the way
+without a fault.
 
 Scan shift and four-state simulations
 -------------------------------------
