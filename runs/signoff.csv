@@ -47,3 +47,28 @@ hn_filter-a0,setup_slack_ns,0.01359
 hn_filter-a0,synth_cells,28026
 hn_filter-a0,timed_endpoints,34340
 hn_filter-a0,wire_length_um,655352
+hn_slice-a0,bench_cycles,6033
+hn_slice-a0,bench_latency_cycles_max,13
+hn_slice-a0,bench_requests_per_kcycle,1000
+hn_slice-a0,bench_stride_16_requests_per_kcycle,1000
+hn_slice-a0,bench_stride_1_requests_per_kcycle,1000
+hn_slice-a0,bench_stride_2_requests_per_kcycle,1000
+hn_slice-a0,bench_stride_64_requests_per_kcycle,1000
+hn_slice-a0,bench_util_req_in_pct,100
+hn_slice-a0,bench_util_req_out_pct,49.8
+hn_slice-a0,bench_util_rsp_in_pct,72
+hn_slice-a0,bench_util_rsp_out_pct,49.5
+hn_slice-a0,bench_util_snp_out_pct,1.2
+hn_slice-a0,cell_area_um2,4992.89
+hn_slice-a0,core_area_um2,135230
+hn_slice-a0,die_area_um2,137369
+hn_slice-a0,excepted_endpoints,392
+hn_slice-a0,exceptions,16
+hn_slice-a0,hold_slack_ns,0.004943
+hn_slice-a0,max_delays_ns,11.111
+hn_slice-a0,period_ns,1.111
+hn_slice-a0,power_mw,4.65438
+hn_slice-a0,setup_slack_ns,0.072193
+hn_slice-a0,synth_cells,14126
+hn_slice-a0,timed_endpoints,30940
+hn_slice-a0,wire_length_um,584082
