@@ -7,10 +7,10 @@ the bank and the filter of 7ad44f6, went through its first whole sign-off.
 It started before the top's ignored and constant flit fields and its
 clock-domain crossings were listed in its configuration at a45b8d9.
 
-Five checks failed: structure, electrical, crossings, clocks and ir, which
-are shown below, so the run cannot end in ``SIGNOFF PASS``. Its drc check
-was still running on the die's windows when this record was written, and
-its verdict line is not given here.
+The run ended after 81 minutes, most of them in drc on 283 of the die's
+1,411 windows::
+
+  SIGNOFF FAIL hn_slice-a0 (not signed off): 22 passed; failed: structure, crossings, ir, drc, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Slack, corners, routing, LVS, equivalence, the RTL check, the bench, the
 gate-level runs, coverage and the mutants pass. Setup is met by 72.2 ps at
@@ -29,6 +29,8 @@ timing views as given. The failures fall in four groups::
   FAIL  ir           0 of 2 items passed, 905 s
           fail drop/VDD: 3.6881 % (at most 2.5), 23.2 mV at input79 (1.323, 69.93)
           fail drop/VSS: 3.2978 % (at most 2.5), 20.8 mV at clkbuf_leaf_23_clk (8.1, 64.26)
+  FAIL  drc          3 of 4 items passed, 4829 s
+          fail rule/M4.W.3: 694 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (179.32, 76.02) in hn_slice, (179.54, 76.02) in hn_slice, (179.61, 75.25) in hn_slice and 691 more; stock blocks have none
 
 * Structure and crossings fail on lists that the configuration of this run
   lacked. The ignored and constant flit fields and the reset, synchronizer
@@ -43,7 +45,14 @@ timing views as given. The failures fall in four groups::
 * The static drop is 3.69% on VDD and 3.30% on VSS against the top's 2.5%.
   Both worst points lie in the west region, at an input buffer and a clock
   buffer within 9 um of the west edge. With the partitions'
-  0.255% and 0.459%, the split of 3% per rail is exceeded as well.
+  0.255% and 0.459%, the split of 3% per rail is exceeded as well. Per
+  10 um of x, the worst VDD drop is 23.2, 18.4 and 14.9 mV over the first
+  30 um and at most 8.9 mV (1.4%) elsewhere, so the west region, whose CHI
+  registers switch at the sustained rate, draws more than its M3 straps
+  (0.09 um every 10.8 um) and the M6 straps at the channels' heights carry.
+* The drc check fails on one rule that stock blocks do not break: 694
+  vertical M4 wires of twice the minimum width, starting at x = 179.3 um in
+  the spine between the bank columns. Their cause is not yet found.
 
 =====================================  =================================
 Figure                                 top of ce82b4d
@@ -55,13 +64,35 @@ port skew, slow (ps)                   80.5 (11 of 340 registers over)
 drop, VDD and VSS                      3.69%, 3.30%
 slew, slow                             53 pins over 0.32 ns
 mutants, survivors                     pass, 2 of the whole set
-drc                                    not finished
+drc                                    694 markers of M4.W.3
 =====================================  =================================
 
 The surviving mutants hold a bank entry's park term at 1 in its replay
 logic and invert one bit of the error clear in ``hn_regs``. The control
 set's two survivors lie in a bank entry's phase compare and in bit 5 of the
 grant margin less two, which *Verification plan* shows is always zero.
+
+Trials after the run
+--------------------
+
+A copy of the top with four more pairs of 0.234 um M3 straps over the west
+region and a slew margin of 20% in placement's repair was checked by
+sign-off's power, ir, electrical, slack and clocks alone. Neither change did
+what it was for, so neither was kept:
+
+=====================  ===================  ===================
+Figure                 top of ce82b4d       trial
+=====================  ===================  ===================
+drop, VDD and VSS      3.69%, 3.30%         3.79%, 2.52%
+slew, slow             53 pins, 0.440 ns    45 pins, 0.430 ns
+setup and hold (ps)    +72.2, +4.9          +44.1, +4.0
+port skew              fails, 80.5 ps       passes
+=====================  ===================  ===================
+
+The slew in both layouts comes from a weak delay cell (HB1xp67) that the
+repair placed as a rebuffer in the scan enable tree, driving 10 to 15 scan
+enable pins over up to 43 um. The port skew passed in the trial only because
+its placement gave another tree, so it is not counted as a fix.
 
 Not checked here: LVS traced the GDS to the cells' pins and the partitions
 only to their pins, the partitions' power is what their Liberty and the

@@ -226,10 +226,30 @@ variants in the build folder and changed no committed setting.
    * - :doc:`hn_slice_first_signoff`
      - hn_slice
      - ce82b4d
-     - GDS, whole sign-off (five checks fail, drc running)
+     - GDS, whole sign-off (FAIL, six checks)
      - +72.2
      - 0
      - +4.9
      - 221
      - 0
      - 102,276 (76%)
+   * - :doc:`hn_slice_first_signoff` (west straps and slew margin trial)
+     - hn_slice
+     - ce82b4d
+     - GDS, power, drop, electrical and timing only
+     - +44.1 / +31.3
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - n/a
+   * - :doc:`hn_slice_port_budgets`
+     - hn_slice
+     - 2ac360c
+     - GDS, sign-off's slack and clocks only
+     - -40.7 / +1.9
+     - n/a
+     - +3.8
+     - 221
+     - 0
+     - n/a
