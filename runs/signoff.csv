@@ -23,7 +23,7 @@ hn_bank-a0,setup_slack_ns,0.019828
 hn_bank-a0,synth_cells,21943
 hn_bank-a0,timed_endpoints,23900
 hn_bank-a0,wire_length_um,165852
-hn_filter-a0,bench_cycles,6277
+hn_filter-a0,bench_cycles,6033
 hn_filter-a0,bench_latency_cycles_max,13
 hn_filter-a0,bench_requests_per_kcycle,1000
 hn_filter-a0,bench_stride_16_requests_per_kcycle,1000
@@ -42,7 +42,7 @@ hn_filter-a0,excepted_endpoints,0
 hn_filter-a0,exceptions,2
 hn_filter-a0,hold_slack_ns,0.010803
 hn_filter-a0,period_ns,1.111
-hn_filter-a0,power_mw,97.0301
+hn_filter-a0,power_mw,97.2503
 hn_filter-a0,setup_slack_ns,0.01359
 hn_filter-a0,synth_cells,28026
 hn_filter-a0,timed_endpoints,34340
