@@ -253,3 +253,13 @@ variants in the build folder and changed no committed setting.
      - 221
      - 0
      - n/a
+   * - :doc:`hn_filter_resized_signoff` (bench of 333eef5)
+     - hn_filter
+     - 333eef5
+     - GDS, whole sign-off (PASS)
+     - +13.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 29,010 (54%)
