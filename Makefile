@@ -72,7 +72,8 @@ $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.hash
 	$$(call ORFS,$(1),$$($(1)_WORK)) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	ODB=$$@ DEF=$$(@:.odb=.def) $$(PNR_RUN) flow/write_def.tcl
 
-$(BUILD)/$(1)/place.hash: $$($(1)_RESULTS)/2_floorplan.odb
+$(BUILD)/$(1)/place.hash: $$($(1)_RESULTS)/2_floorplan.odb $(wildcard flow/$(1)/*) $(FLOW_SCRIPTS)
+$(BUILD)/$(1)/place.hash: private HASH_WORDS = $$(FLOW_DONT_USE)
 $$($(1)_RESULTS)/3_place.odb: $(BUILD)/$(1)/place.hash
 	$$(call ORFS,$(1),$$($(1)_WORK)) do-place
 	ODB=$$@ DEF=$$(@:.odb=.def) $$(PNR_RUN) flow/write_def.tcl
