@@ -20,9 +20,10 @@ BANK_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 FILTER_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # flip-flops only with a scan twin, no latches, and the platform's bars on
-# the smallest cells. Scan flops stay free in layout so that repair can size them.
+# the smallest cells. Scan flops stay free in layout so that repair can size
+# them, and delay cells are left to hold repair.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN* HB*
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 # sources of each level, as its design description lists them

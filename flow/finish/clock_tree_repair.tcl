@@ -112,7 +112,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing_helper
+
+# delay cells serve hold alone: setup repair and every repair of limits
+# leave them out, so that none ends up as a weak rebuffer on a wide net
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
