@@ -4,6 +4,8 @@ include $(PROJECT_DIR)/flow/finish/stages.mk
 export PRE_CTS_TCL = $(FLOW_OWN)/hn_slice/clock_tree_prepare.tcl
 # delay chains on the partitions' clock pins, ahead of the shared repair
 export POST_CTS_TCL = $(FLOW_OWN)/hn_slice/partition_clock_delay.tcl
+# the tree's subtrees balanced again on the global routes
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_OWN)/hn_slice/clock_balance.tcl
 export ADDITIONAL_GDS = $(foreach level,$(PARTITIONS),$(PARTITION_GDS)/$(level)/orfs/results/asap7/$(level)/base/6_final.gds)
 export GDS_ALLOW_EMPTY = fake.*
 
