@@ -2,8 +2,11 @@
 # the register nearest that mean moves once the tree is routed: the one
 # chosen on placed wires ended 50 to 90 ps early of the routed mean, so the
 # repair saw the CHI inputs launched early and timed them 40 ps better than
-# sign-off. The constraints are read again on extracted wires first.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# sign-off. The constraints are read again on extracted wires first. The
+# timer sees an extraction only with -for_timing: without it the register
+# was chosen on bare pins, and sat 22 ps late of the routed mean at SS and
+# 15 ps at FF.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
