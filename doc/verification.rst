@@ -303,10 +303,15 @@ hn_slice   99.7 %   99.5 %    28 of 30        18 of 20
 =========  =======  ========  ==============  ===============
 
 None of the filter's four survivors changes what the specification fixes at
-the ports. Three are equivalent there: the age bit of a lookup slot with the
-busy term of its update inverted, reads granted during the sweep, and bit 0 of
-a hit's state, which the bank does not read. A stuck bit of a group's lookup
-pick changes only the order and the latency of lookups under contention.
+the slice's ports. Two of them change what it fixes at the filter's own lanes:
+reads granted during the sweep, which only a lookup sent before the sweep ends
+can show, and bit 0 of a hit's state, which the bank does not read. A
+testbench of the filter alone, ``hn_filter_tb``, drives those lanes and
+catches both. With it beside the slice's bench, the filter's figures are 28 of
+30 and 19 of 20. The other two change nothing that the specification fixes at
+the filter's lanes either. A stuck bit of a group's lookup pick changes only
+the order and the latency of lookups under contention, and the age bit of a
+lookup slot with the busy term of its update inverted is equivalent.
 
 The filter's parity check and the parity error count are left out of the
 coverage at the filter and slice levels, because a way fails its parity check
@@ -333,25 +338,55 @@ Write clock of the payload macro inverted     The write address, data and enable
                                               edge, and the bank reads only rows of valid entries while it
                                               writes a free one. Equivalence checking and the timing of the
                                               macro's pins cover it.
-A pointer bit of a group's lookup pick        Only the order in which a group reads the lookups of different
-stuck (``hn_filter_pick``)                    banks changes. That order is free, and lookup latency is bounded
-                                              only without contention.
+A pointer bit of a group's lookup pick        With bit 1 of the pointer stuck at 1, bank 1 is read only
+stuck (``hn_filter_pick``)                    while banks 0 and 3 offer nothing, so only the order in which
+                                              a group reads the lookups of different banks, and their
+                                              latency, change. Replays still go ahead of first lookups.
+                                              *Plan of the slice* (section *Filter*) fixes no order among
+                                              the banks, and *Interface of the slice* leaves lookups of
+                                              different lines of one group unordered (section *Ordering*)
+                                              and bounds latency only without contention (section
+                                              *Latency*). The wait stays finite, because every entry's
+                                              update is read in the group of its lookup and only while no
+                                              lookup waits there, so banks that keep the group busy fill
+                                              their entries and stop sending lookups. In the filter run a
+                                              pointer with bit 1 set picks another bank than the true
+                                              pointer in 344 of group 3's lookup reads, and every run still
+                                              passes on the mutant.
 Age bit of a bank's two lookup slots in a     Inverted, it changes only the order of one bank's two waiting
-group (``hn_filter_lookup_slots``, older)     lookups in one group, and that order is free. With the busy
-                                              term of its update inverted, it names the slot whose record
-                                              leaves as a new one loads. The head select passes over that
-                                              empty slot, and the next load sets the bit right, so the
-                                              mutant is equivalent while the bank keeps to its lookup
-                                              credits.
+group (``hn_filter_lookup_slots``, older)     first lookups, or two replays, in one group. A waiting replay
+                                              still goes first, and *Plan of the slice* (section *Filter*)
+                                              lets lookups of one bank to one group be answered out of
+                                              order. With the busy term of its update inverted, it names
+                                              the slot whose record leaves as a new one loads. The head
+                                              select passes over that empty slot, and the next load sets
+                                              the bit right. A proof of the true and the mutated slots side
+                                              by side, given only that a grant finds a head and that a
+                                              result is sent in the cycle after its grant, shows equal
+                                              heads in every cycle whatever the bank sends, so the mutant
+                                              is equivalent at the filter's lanes. The same proof fails on
+                                              the inverted bit.
 Result lane lost to a lookup of any bank      The group reads its lookup again, as after a real conflict, so
 (``result_lost`` compare stuck)               only the latency under contention changes. The stream and
                                               workload runs still reach 1,000 requests per 1,000 cycles.
-Reads granted during the sweep                No lookup or update can wait while the filter sweeps, because
-(``read_free``, ``sweeping`` stuck)           the banks are reset with it and no request credit reaches the
-                                              mesh before the sweep ends.
+Reads granted during the sweep                At the slice's ports no lookup or update can wait while the
+(``read_free``, ``sweeping`` stuck)           filter sweeps, because the banks are reset with it and no
+                                              request credit reaches the mesh before the sweep ends. In the
+                                              eleven runs no group held a lookup or an update during a
+                                              sweep. At the filter's lanes a bank may send lookups with its
+                                              first credits. The mutant then compares words from macros
+                                              that the sweep is writing, and the sweep overwrites the
+                                              claim. ``hn_filter_tb``, whose lookups sent during the sweep
+                                              must miss and then hit their claimed ways, fails on it.
 One bit of a way's state in the hit state     A hit then reports shared as invalid and evicting as unique.
 (``hn_filter_compare``, ``hit_state``)        The bank uses the state only to ask whether the line is
-                                              unique or evicting, which both mappings keep.
+                                              unique or evicting, which is bit 1, and both mappings keep
+                                              it, so no port of the slice shows the mutant although the
+                                              runs hit shared lines in that way (25 times in the filter
+                                              run). *Plan of the slice* (section *Issue*) gives the state
+                                              with every hit, and ``hn_filter_tb``, which reads shared and
+                                              unique back from every way of a set in each group, fails on
+                                              it.
 Parked bit of a set written by the misses     A bit that the misses of another row write shows only to a
 of a row other than the two above it          first lookup of its own set while that row's misses wait. The
 (``set_parked``)                              case over every set looks each set up while the misses of the

@@ -50,6 +50,13 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# the filter's lanes driven directly, for what the slice's ports cannot show:
+# lookups during the sweep and the state of every hit
+[[extra_bench]]
+top = "hn_filter_tb"
+files = ["tb/hn_filter_tb.sv"]
+plusargs = ["+test=lanes"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
