@@ -17,9 +17,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the core's M5 straps cross each macro's M4 supply stripes; the macro grid
-# drops the vias between them.
+# drops the vias between them. Each via is kept to one row of two cuts,
+# because a via across the whole 0.216 um strap fills the crossing with a
+# 96 nm tall M4 patch, which breaks M4.W.3 in the top's GDS, where the
+# macro's cell is empty.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -fixed_vias VIA45 -max_columns 2
 
 # a macro that draws more than the core's M5 straps can carry gets its own
 # denser M5 stripes, joined to the M6 straps above
