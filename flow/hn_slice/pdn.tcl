@@ -17,22 +17,32 @@ set first [expr {([$die dx] / double($dbu) - ($columns - 1) * $pitch) / 2.0}]
 set m9_offset [expr {$first - 2.8 - [$core xMin] / double($dbu)}]
 
 # the top's rows lie in 12 um channels, up to 160 um long between the
-# vertical ones, and their thin rails would drop far along them. An M3 strap
-# crosses every channel and region every 10.8 um and joins all the M1 rails,
-# and a VDD and a VSS strap on M6 run along the middle of each horizontal
-# channel and at two heights between, fed from M7 every 10.8 um; over the
-# partitions these are cut away. No stack of vias runs from the rails to M7
-# and the rows have no M2 rails, so the channels keep their tracks on M2 to
-# M5, and on M6 but for the straps. M8 and M9 carry the power from the bumps.
+# vertical ones, and their thin rails would drop far along them. A VDD and a
+# VSS strap on M3 cross every channel and region every 5.4 um, 2.7 um apart,
+# and join all the M1 rails, and a VDD and a VSS strap on M6 run along the
+# middle of each horizontal channel and at two heights between, fed from M7
+# every 10.8 um; over the partitions these are cut away. No stack of vias
+# runs from the rails to M7 and the rows have no M2 rails, so the channels
+# keep their tracks on M2 to M5, and on M6 but for the straps. M8 and M9
+# carry the power from the bumps.
 set bank1 [[$block findInst u_bank1] getBBox]
 set bank0 [[$block findInst u_bank0] getBBox]
 set channel_pitch [expr {([$bank0 yMin] - [$bank1 yMin]) / double($dbu)}]
 set channel_middle [expr {[$bank1 yMin] / 2.0 / $dbu}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 5.31 -pitch 10.8 -offset 1.35
+add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 2.61 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 1.84 -pitch [expr {$channel_pitch / 3}] \
   -offset [expr {$channel_middle - 1.0 - [$core yMin] / double($dbu)}]
+
+# the west region's ingress and egress registers draw three to four times
+# the current per area of the channels. A second pair of M6 straps halfway
+# between those heights halves the run of its M3 straps and the current of
+# each via stack below M6; post_pdn.tcl keeps these pairs in the west region
+# alone.
+add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 1.84 -pitch [expr {$channel_pitch / 3}] \
+  -offset [expr {$channel_middle - 1.0 - [$core yMin] / double($dbu) + $channel_pitch / 6}]
+
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch $pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
