@@ -1,10 +1,11 @@
 # scan enable tree
 # scan_en reaches every scan enable and clock gate test enable through a
 # buffer tree laid by location: leaves over tiles of SCAN_TREE_TILE um with
-# at most SCAN_TREE_FANOUT pins each, and each level above over tiles four
-# times as wide, until the port's own buffer drives the rest. The leaves and
-# their nets are left to no repair, which otherwise strung weak delay cells
-# among the scan enables. The repair buffers only the long nets above them.
+# at most SCAN_TREE_FANOUT pins each, branches over columns of
+# SCAN_TREE_COLUMN um, and a trunk of one repeater a column along the core's
+# middle, fed from a buffer beside the port. The tree is left to no repair:
+# repair strung weak delay cells into it, and at the top, where scan_en is
+# held at 0, it saw no slew at all above the leaves.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -60,71 +61,111 @@ foreach iterm [scan_enable_loads $source 0] {
 }
 set pins [llength $nodes]
 
-set index 0
-set level 0
-set leaves {}
-while {[llength $nodes] > $fanout} {
-  set master [expr {$level == 0 ? $leaf_master : $branch_master}]
+set core [$block getCoreArea]
+set column [expr {[info exists ::env(SCAN_TREE_COLUMN)] ? $::env(SCAN_TREE_COLUMN) : 40} * $dbu]
+set ::scan_enable_tree {}
 
-  # groups: by tile, and a full tile split into runs along x
-  set tiles {}
-  foreach node $nodes {
-    lassign $node iterm x y
-    dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] $node
-  }
-  set groups {}
-  dict for {key members} $tiles {
-    set members [lsort -integer -index 1 $members]
-    set count [expr {int(ceil([llength $members] / double($fanout)))}]
-    set size [expr {int(ceil([llength $members] / double($count)))}]
-    for {set start 0} {$start < [llength $members]} {incr start $size} {
-      lappend groups [lrange $members $start [expr {$start + $size - 1}]]
-    }
-  }
-
-  # a buffer at the middle of each group
-  set next {}
-  foreach group $groups {
+# a buffer of the master given, driving a group of {iterm x y}, at the
+# group's middle or at the place given; returns the buffer's input as a node
+proc scan_enable_buffer {master group {place {}}} {
+  set block [ord::get_db_block]
+  if {[llength $place]} {
+    lassign $place x y
+  } else {
     set xs [lmap node $group {lindex $node 1}]
     set ys [lmap node $group {lindex $node 2}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set buffer [odb::dbInst_create $block $master scan_enable_buffer_$index]
-    set net [odb::dbNet_create $block scan_enable_net_$index]
-    foreach node $group {
-      [lindex $node 0] connect $net
-    }
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
-    if {$level == 0} {
-      lappend leaves $buffer $net
-    }
-    lappend next [list [$buffer findITerm A] $x $y]
-    incr index
   }
-  puts "scan enable tree: level $level, [llength $groups] buffers over [llength $nodes] loads"
-  set nodes $next
-  set tile [expr {$tile * 4}]
-  incr level
+  set buffer [odb::dbInst_create $block $master scan_enable_buffer_$::scan_enable_index]
+  set net [odb::dbNet_create $block scan_enable_net_$::scan_enable_index]
+  foreach node $group {
+    [lindex $node 0] connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  lappend ::scan_enable_tree $buffer $net
+  incr ::scan_enable_index
+  list [$buffer findITerm A] $x $y
+}
+
+# nodes split into runs of at most a count along one coordinate
+proc scan_enable_runs {nodes count axis} {
+  set nodes [lsort -integer -index $axis $nodes]
+  set runs [expr {int(ceil([llength $nodes] / double($count)))}]
+  set size [expr {int(ceil([llength $nodes] / double($runs)))}]
+  set groups {}
+  for {set start 0} {$start < [llength $nodes]} {incr start $size} {
+    lappend groups [lrange $nodes $start [expr {$start + $size - 1}]]
+  }
+  return $groups
+}
+
+# leaves: the pins of each tile, in runs along x
+set ::scan_enable_index 0
+set tiles {}
+foreach node $nodes {
+  lassign $node iterm x y
+  dict lappend tiles [list [expr {$x / $tile}] [expr {$y / $tile}]] $node
+}
+set leaves {}
+dict for {key members} $tiles {
+  foreach group [scan_enable_runs $members $fanout 1] {
+    lappend leaves [scan_enable_buffer $leaf_master $group]
+  }
+}
+
+# branches: the leaves of each column across the core, in runs along y
+set columns {}
+foreach node $leaves {
+  dict lappend columns [expr {([lindex $node 1] - [$core xMin]) / $column}] $node
+}
+set branches {}
+dict for {key members} $columns {
+  foreach group [scan_enable_runs $members [expr {$fanout / 2}] 2] {
+    dict lappend branches $key [scan_enable_buffer $branch_master $group]
+  }
+}
+
+# trunk: one repeater a column on the core's middle line, each driving its
+# column's branches and the repeater of the next column away from the port
+set box [[lindex [$port getBPins] 0] getBBox]
+set port_column [expr {max(0, min(([$box xCenter] - [$core xMin]) / $column, ([$core xMax] - [$core xMin] - 1) / $column))}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set keys [lsort -integer [dict keys $branches]]
+set west {}
+set east {}
+foreach key $keys {
+  if {$key <= $port_column} {
+    lappend west $key
+  } else {
+    lappend east $key
+  }
+}
+set heads {}
+foreach side [list $west [lreverse $east]] {
+  set next {}
+  foreach key $side {
+    set x [expr {int([$core xMin] + ($key + 0.5) * $column)}]
+    set group [dict get $branches $key]
+    if {[llength $next]} {
+      lappend group $next
+    }
+    set next [scan_enable_buffer $root_master $group [list $x $middle]]
+  }
+  if {[llength $next]} {
+    lappend heads $next
+  }
 }
 
 # the port's buffer beside the port
-set box [[lindex [$port getBPins] 0] getBBox]
-set core [$block getCoreArea]
 set x [expr {max([$core xMin], min([$box xCenter], [$core xMax] - [$root_master getWidth]))}]
 set y [expr {max([$core yMin], min([$box yCenter], [$core yMax] - [$root_master getHeight]))}]
-set root [odb::dbInst_create $block $root_master scan_enable_root]
-set net [odb::dbNet_create $block scan_enable_root_net]
-foreach node $nodes {
-  [lindex $node 0] connect $net
-}
-[$root findITerm Y] connect $net
-[$root findITerm A] connect $source
-$root setLocation $x $y
-$root setPlacementStatus PLACED
-foreach object $leaves {
+set root [scan_enable_buffer $root_master $heads [list $x $y]]
+[lindex $root 0] connect $source
+foreach object $::scan_enable_tree {
   $object setDoNotTouch 1
 }
 global_connect
-puts "scan enable tree: $pins pins behind [expr {$index + 1}] buffers in [expr {$level + 1}] levels"
+puts "scan enable tree: $pins pins behind [llength $leaves] leaves, [llength [concat {*}[dict values $branches]]] branches and [llength $keys] trunk repeaters"

@@ -33,7 +33,8 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # scan: the reset synchronizers have an asynchronous reset and no scan twin.
 # scan_en stays held at 0, as in the functional mode, since left free it
-# would be timed in one clk cycle from the east edge across the die.
+# would be timed in one clk cycle from the east edge across the die (74 ps
+# short). Its tree is laid by script and needs no repair.
 export POST_FLOORPLAN_TCL = $(FLOW_OWN)/scan_swap.tcl
 export SCAN_EXCLUDE = u_main_reset.* u_mgmt_reset.* u_crossing_main_reset.* u_crossing_mgmt_reset.*
 export SCAN_CHAIN_INDEXES = 26 27 28 29 30 31 32
