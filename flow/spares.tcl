@@ -8,7 +8,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set vt $::env(SPARE_VT)
-set kit {SDFHx1 TIELOx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 AOI22x1 XOR2x2}
+# the mix follows what a change costs in gates: the A1 changes mapped onto
+# the kit took mostly NAND2, NOR2 and inverters (plan, A1 stepping)
+set kit {SDFHx1 TIELOx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 AOI22x1 XOR2x2}
 set masters [lmap cell $kit {$db findMaster ${cell}_ASAP7_75t_$vt}]
 
 set site_area 0.0
@@ -64,6 +66,47 @@ if {[info exists ::env(SPARE_SITES_TCL)]} {
       set x [expr {max([$core xMin], min($x, [$core xMax] - $kit_width))}]
       lappend sites [list spare_${column}_$row $x $y]
     }
+  }
+}
+
+# Clusters of SPARE_NEAR_KITS kits beside the logic that a planned change
+# patches: each SPARE_NEAR pattern names its instances, and the kits stand
+# in two columns on successive rows around their middle after global
+# placement, clear of macros.
+if {[info exists ::env(SPARE_NEAR)]} {
+  set row_height [[lindex $masters 0] getHeight]
+  set cluster 0
+  foreach pattern $::env(SPARE_NEAR) {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      error "spares: no instance matches $pattern"
+    }
+    set x_middle [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y_middle [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set rows [expr {int(ceil($::env(SPARE_NEAR_KITS) / 2.0))}]
+    for {set kit_index 0} {$kit_index < $::env(SPARE_NEAR_KITS)} {incr kit_index} {
+      set x [expr {$kit_index % 2 ? $x_middle + $dbu : $x_middle - $kit_width - $dbu}]
+      set y [expr {int($y_middle + ($kit_index / 2 - $rows / 2) * $row_height)}]
+      foreach box $blocked {
+        lassign $box x0 y0 x1 y1
+        if {$x + $kit_width > $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set x [expr {$x - $x0 < $x1 - $x ? $x0 - $kit_width : $x1}]
+        }
+      }
+      set x [expr {max([$core xMin], min($x, [$core xMax] - $kit_width))}]
+      set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
+      lappend sites [list spare_near_${cluster}_$kit_index $x $y]
+    }
+    puts "spares: [format %d $::env(SPARE_NEAR_KITS)] kits beside [llength $xs] instances of $pattern"
+    incr cluster
   }
 }
 

@@ -22,3 +22,8 @@ export PLACE_PINS_ARGS = -corner_avoidance 2
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.2
+
+# spare kits beside the grant counts and the two highest entries, which the
+# A1 change of kept entries patches
+export SPARE_NEAR = u_grants.* *g_entry*3[01]*.u_entry.*
+export SPARE_NEAR_KITS = 6
