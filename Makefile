@@ -390,6 +390,7 @@ signoff:
 include flow/checks/checks.mk
 include tb/checks.mk
 include tests/ci.mk
+include eco/eco.mk
 
 .PHONY: clean
 clean:

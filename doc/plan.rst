@@ -240,5 +240,124 @@ A1 is a metal-only respin of the routed A0 databases for two changes.
 #. Each group's arbiter serves update reads ahead of lookup reads while six or
    more update records wait in that group.
 
-A0 holds the per-class grant counts and the per-group update occupancy counts
-that both changes need, so that each change reaches only spare gates.
+Each change is kept as a patch against the A0 sources, and the A1 sources are
+the A0 sources with both patches applied. No parameter of the sources selects
+the stepping.
+
+A0 holds the per-class grant counts that the first change needs. The per-group
+update occupancy count is read only by assertions, so synthesis removes its
+flip-flops and the A0 layouts have none. The arbiter therefore sums the four
+update queues' own counts, which equal the occupancy count in every cycle.
+Neither change adds a flip-flop, so each reaches only spare gates.
+
+Kept entries
+~~~~~~~~~~~~
+
+A write-back or Evict takes entry ``ENTRIES-2``, else ``ENTRIES-1``, while one
+of them is free, and the lowest free entry otherwise. A read takes the lowest
+free entry, which is never a kept one, because a read is accepted only while
+the margin (free request entries beyond the unused grants of both classes)
+exceeds the number of free kept entries that no unused write-back grant will
+take. Unused write-back grants are matched first with free kept entries and
+unused read grants with the other free entries, so every unused grant keeps a
+free entry that its class may use, and a credited request always finds one.
+
+A read counts as waiting for a PCrdGrant only while that margin exceeds the
+same number by two, or by one when no request is accepted in the same cycle.
+A grant for a freed kept entry therefore goes to a write-back, and the classes
+alternate only while both can be granted.
+
+Update priority
+~~~~~~~~~~~~~~~
+
+While six or more update records wait in a group, at least one of them is
+free of the set lock and the acknowledge queue has room, the group's lookups
+are withheld from its arbiter, so that an update read is granted. The pending
+write of a started read-modify-write still goes first. In every other cycle
+lookups go first as in A0.
+
+Spare cells needed
+~~~~~~~~~~~~~~~~~~
+
+Each change is written as a delta module, which takes A0 registers and A0
+nets under their RTL names and drives the loads of the A0 nets that the change
+alters. A second module around it gives each port the polarity in which the
+routed A0 netlist holds that net, since a tapped net is taken as it is and a
+replaced one is driven as its loads expect it. That module is synthesized
+alone for area at the slow corner, with every cell barred but the spare kit
+(NAND2x1, NOR2x1, INVx2, AOI22x1, XOR2x2, SDFHx1 and TIELOx1, R, L and SL).
+Synthesis also requires a buffer, so BUFx2 stays allowed, and no delta uses
+it. The count depends only on the delta, the polarities of the frozen A0 nets
+and the kit.
+
+======  ===============  ==========  =========  =========  =====  ====  =====  =====  =============================================
+Level   Change           Flip-flops  Two-input  Inverters  AOI22  XOR2  Other  Total  Instances touched
+======  ===============  ==========  =========  =========  =====  ====  =====  =====  =============================================
+bank    kept entries     0           44         12         1      0     0      57     ``u_grants``, ``u_ingress``, allocation stage,
+                                                                                        ``g_group[0]`` to ``g_group[3]`` clock gates,
+                                                                                        entries 0, 30 and 31, ``u_payload`` address
+filter  update priority  0           18         8          3      0     0      29     ``u_group0``: lookup wants into
+                                                                                        ``u_lookup_pick``, ``g_update[0..3].u_fifo``
+filter  update priority  0           24         6          1      0     0      31     ``u_group1``, the same
+filter  update priority  0           24         6          1      0     0      31     ``u_group2``, the same
+filter  update priority  0           24         5          1      0     0      30     ``u_group3``, the same
+filter  update priority  0           90         25         6      0     0      121    ``u_group0`` to ``u_group3``
+======  ===============  ==========  =========  =========  =====  ====  =====  =====  =============================================
+
+The bank's two-input gates are 26 NAND2 and 18 NOR2. Those of ``u_group0`` are
+4 NAND2 and 14 NOR2, of ``u_group1`` and ``u_group2`` 9 and 15, and of
+``u_group3`` 13 and 11. The want of bank 2 in ``u_group0`` is built by two
+gates, one in each polarity, so its row holds one inverter more than its
+delta. With every port in RTL polarity the deltas take 60 cells in the bank
+and 28 in each group.
+
+A spare site holds two NAND2, two NOR2, one inverter, one AOI22, one XOR2 and
+one flip-flop, and a NAND2 or NOR2 with joined inputs serves as an inverter.
+The bank change therefore fits 13 of the bank's 90 sites. The group changes fit
+7, 8, 8 and 7 sites, 30 of the filter's 216.
+
+The deltas take over these A0 signals:
+
+======  ==================================  ================================================================
+Change  A0 signal                           Replaced at
+======  ==================================  ================================================================
+bank    ``u_grants.room``                   the accept term only, as the margin arithmetic keeps the A0 net
+bank    ``u_grants.any_read``               every load
+bank    ``accept``                          the allocation of entries 0 to 29, the enables of the clock gates
+                                            of ``g_group[0]`` to ``g_group[2]`` and the next valid of entry 0,
+                                            34 pins moved to the new net or its complement
+bank    ``alloc_vector[31:30]``             every load
+bank    ``request_index[4:0]``              every load (payload write address and lookup tag)
+bank    enable of ``g_group[3].u_gate``     the clock gate
+filter  ``lookup_want[3:0]`` of each group  every load, but in ``u_group2`` the want of bank 1 is merged into
+                                            the pick, so its ready and unlocked term is replaced instead
+======  ==================================  ================================================================
+
+The delta inputs are the registers ``u_grants.margin``, ``u_grants.unused[1]``,
+the valid bits of entries 30 and 31, ``u_ingress.stage_class[1]`` and the
+queues' ``count``, and the A0 nets above with ``accept_new``,
+``request_pick[31:30]``, ``ack_room`` and the OR of ``update_want``. The
+routed A0 bank holds each of its register inputs in both polarities, while the
+filter holds bit 1 of the queue counts of ``u_group1`` to ``u_group3`` only at
+the flip-flops' inverted outputs. The routed A0 netlists of both
+partitions, with the deltas at these points, were simulated against the
+synthesized A1 netlists from 2,048 random register and input states, biased
+toward small counts and nearly full tables, with two seeds. Every register
+input, clock-gate enable and macro pin agreed, where 224 to 236 of them in the
+bank and 472 to 473 in the filter differ without the deltas. This is no proof,
+so the edited netlists are still to be proved equivalent to the A1 sources, and
+their timing is unchecked. The update priority adds a gate to the lookup wants,
+which lie on the path to the macro address, the filter's worst path.
+
+Whole synthesis of each partition gives these counts:
+
+=========  =====================  =====================
+Partition  A0 cells (registers)   A1 cells (registers)
+=========  =====================  =====================
+bank       21,944 (5,701)         21,776 (5,701)
+filter     28,042 (7,077)         29,172 (7,077)
+=========  =====================  =====================
+
+The register lists of A0 and A1 are equal, name by name. The cell counts move
+because synthesis restructures the logic around the changed signals, and they
+do not measure the metal-only change.

@@ -25,4 +25,4 @@ export PLACE_DENSITY_LB_ADDON = 0.2
 # spare kits beside each group's update queues, whose counts the A1 change of
 # the arbiter's priority reads
 export SPARE_NEAR = u_group0.g_update* u_group1.g_update* u_group2.g_update* u_group3.g_update*
-export SPARE_NEAR_KITS = 3
+export SPARE_NEAR_KITS = 6

@@ -1,0 +1,94 @@
+--- a/rtl/hn_bank.sv
++++ b/rtl/hn_bank.sv
+@@ -259,6 +259,7 @@
+   logic [4:0] entry_kind [TOTAL];
+ 
+   // allocation: free entry pick
++  logic [ENTRIES-1:0] lowest_pick;
+   logic [ENTRIES-1:0] request_pick;
+   logic [EVICT_ENTRIES-1:0] evict_pick;
+   logic [ENTRY_W-1:0] request_index;
+@@ -266,9 +267,19 @@
+ 
+   hn_bank_first #(.WIDTH(ENTRIES)) u_request_pick (
+     .bits  (~entry_valid[ENTRIES-1:0]),
+-    .first (request_pick)
++    .first (lowest_pick)
+   );
+ 
++  // The last two entries are kept for write-backs and evictions, which take
++  // them ahead of the others. A read is never accepted when only these are
++  // free, so the lowest free entry is always one that it may use.
++  logic [1:0] kept_free;
++  logic kept_first;
++
++  assign kept_free = ~entry_valid[ENTRIES-1:ENTRIES-2];
++  assign kept_first = stage_class[1] && |kept_free;
++  assign request_pick = kept_first ? {kept_free[1] && !kept_free[0], kept_free[0], (ENTRIES-2)'(0)} : lowest_pick;
++
+   hn_bank_encode #(.WIDTH(ENTRIES), .INDEX_W(ENTRY_W)) u_request_index (
+     .onehot (request_pick),
+     .index  (request_index)
+@@ -797,6 +808,7 @@
+     .accept_credited (credited),
+     .accept_class    (stage_class[1]),
+     .entry_freed     (request_freed),
++    .kept_free       (kept_free),
+     .room            (room),
+     .unused_any      (unused_any),
+     .grant_go        (grant_go),
+@@ -1193,6 +1205,8 @@
+     $past(rst_n, 2) |-> (alloc_vector & entry_valid) == '0);
+   accept_entry: assert property (@(posedge clk) disable iff (!rst_n_q || !rst_n)
+     $past(rst_n, 2) && accept |-> |request_pick);
++  read_entry: assert property (@(posedge clk) disable iff (!rst_n_q || !rst_n)
++    $past(rst_n, 2) && accept && !stage_class[1] |-> request_pick[ENTRIES-1:ENTRIES-2] == '0);
+   evict_entry: assert property (@(posedge clk) disable iff (!rst_n_q || !rst_n)
+     $past(rst_n, 2) && evict_go |-> |evict_pick);
+   one_match: assert property (@(posedge clk) disable iff (!rst_n_q || !rst_n)
+--- a/rtl/hn_bank_grants.sv
++++ b/rtl/hn_bank_grants.sv
+@@ -19,6 +19,7 @@
+   input  logic              accept_credited,
+   input  logic              accept_class,
+   input  logic              entry_freed,
++  input  logic [1:0]        kept_free,
+   output logic              room,
+   output logic [1:0]        unused_any,
+ 
+@@ -37,7 +38,17 @@
+   logic [ROOM_W-1:0] margin;
+   logic [ROOM_W-1:0] unused [2];
+ 
+-  assign room = margin != '0;
++  // Reads may not use the kept entries. A kept entry that no unused
++  // write-back grant will take still counts in the margin, so a read needs
++  // that much more of it.
++  logic [1:0] kept_count;
++  logic [1:0] kept_open;
++  logic read_room;
++
++  assign kept_count = 2'(kept_free[0]) + 2'(kept_free[1]);
++  assign kept_open = unused[1] >= ROOM_W'(kept_count) ? 2'd0 : kept_count - 2'(unused[1]);
++  assign read_room = margin > ROOM_W'(kept_open);
++  assign room = accept_class ? margin != '0 : read_room;
+   assign unused_any[0] = unused[0] != '0;
+   assign unused_any[1] = unused[1] != '0;
+ 
+@@ -100,11 +111,14 @@
+     end
+   end
+ 
+-  // classes alternate when both wait
++  // Classes alternate when both wait. A read waits for a grant only while it
++  // can have one outside the kept entries, beside a request accepted in the
++  // same cycle.
+   logic any_read;
+   logic any_write;
+ 
+-  assign any_read = |waits[0];
++  assign any_read = |waits[0] && (margin > ROOM_W'(kept_open) + ROOM_W'(1)
++    || (margin == ROOM_W'(kept_open) + ROOM_W'(1) && !accept_new));
+   assign any_write = |waits[1];
+   assign grant_waiting = any_read || any_write;
+   assign grant_class = (any_read && any_write) ? !last_class : any_write;
