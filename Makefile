@@ -263,7 +263,7 @@ $(hn_slice_RESULTS)/2_floorplan.odb: $(BUILD)/hn_slice/floorplan.hash
 	$(call ORFS,hn_slice,$(hn_slice_WORK)) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	ODB=$@ DEF=$(@:.odb=.def) $(PNR_RUN) flow/write_def.tcl
 
-$(BUILD)/hn_slice/place.hash: $(hn_slice_RESULTS)/2_floorplan.odb $(hn_slice_FLOW) $(FLOW_SCRIPTS)
+$(BUILD)/hn_slice/place.hash: $(hn_slice_RESULTS)/2_floorplan.odb $(hn_slice_FLOW) $(FLOW_SCRIPTS) $(hn_slice_VIEWS)
 $(hn_slice_RESULTS)/3_place.odb: $(BUILD)/hn_slice/place.hash
 	$(call ORFS,hn_slice,$(hn_slice_WORK)) do-place
 	ODB=$@ DEF=$(@:.odb=.def) $(PNR_RUN) flow/write_def.tcl
