@@ -391,6 +391,7 @@ include flow/checks/checks.mk
 include tb/checks.mk
 include tests/ci.mk
 include eco/eco.mk
+include tests/proofs.mk
 
 .PHONY: clean
 clean:

@@ -87,7 +87,8 @@
       "+test=registers",
       "+test=stalls",
       "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=stress +seed=18"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,10 +1,12 @@
 Verification plan
 =================
 
-The slice is verified by one self-checking testbench, ``hn_slice_tb``, which
-drives ``hn_slice`` from its ports alone. The partitions are tested where they
-stand, inside the slice. The bench is written from *Interface of the slice*
-and does not look inside the design.
+The slice is verified by a self-checking testbench, ``hn_slice_tb``, which
+drives ``hn_slice`` from its ports alone and is written from *Interface of the
+slice*. The partitions are tested where they stand, inside the slice. The
+filter is also driven alone from its lanes by a second testbench,
+``hn_filter_tb`` (see *Filter lanes bench*), for what the slice's ports
+cannot show. Neither bench looks inside the design.
 
 Testbench
 ---------
@@ -84,11 +86,22 @@ allowed order:
 * A read of a line whose way is marked evicting treats a lone holder other
   than the requester as unique. The mark is not seen at the ports, so the
   model accepts a forwarding snoop to a lone shared holder only while the
-  line's set has recently had more than eight lines in use.
+  line's set has recently had more than eight lines in use. A holder whose
+  Evict may already have been served does not count beside it, and the
+  forwarding snoop then shows that the Evict was served.
 * A filter eviction is placed in its line's order when its first snoop
   appears, ahead of every request that has not started. Its snoops must go to
   the line's holders, its line must be in a set that has had more than eight
   lines in use, and its set must have no other eviction in flight.
+* An Evict that had not started when an eviction of its line sent its first
+  snoop may have reached the bank before the eviction, and its Comp may then
+  leave at any time, during the eviction too. The model accepts that Comp as
+  long as the eviction has not snooped the Evict's core pair, and then
+  accepts no such snoop. A snoop of that core pair shows that the eviction
+  went first, so the Comp must come after the eviction has finished, or the
+  Evict was refused. If the Evict is refused while the eviction runs, and its
+  core pair was a certain holder when the eviction started, the eviction
+  must snoop it.
 
 Retries are judged from what the ports show. A RetryAck is accepted only if
 the bank may have been full: its entries in use, counting every request that
@@ -286,32 +299,69 @@ the reads come from quieter banks and mostly reach the filter first, which is
 the case in which the parked bit decides who takes the way. The 8,192 lines
 are dropped by a main reset at the end, in place of the presence check.
 
+Filter lanes bench
+------------------
+
+``hn_filter_tb`` drives ``hn_filter`` from the banks' side of its lanes
+(*Plan of the slice*, section *Partition interfaces*). It keeps each bank's
+lookup and update credits, sends a lookup or update only while it holds a
+credit, and waits for every result and acknowledge. It fails on a result or
+acknowledge that no lookup or update waits for, a credit beyond the slots, a
+wake that differs between the banks' lanes, and a parity error or lost update.
+Its one run, ``+test=lanes``, checks the cases below and that every credit
+has returned at the end.
+
+================================================  ====================================================
+Case                                              Checks
+================================================  ====================================================
+A lookup from every bank to every group, sent     Each misses, and hits its claimed way once the sweep
+during the sweep                                  has ended.
+Eight lines in one set of each group, shared by   Every hit gives the state and presence of its way,
+two core pairs and then unique in a third         from each of the eight ways.
+A ninth line to that set                          PARK_SET, an eviction of one of the eight to its own
+                                                  bank, a hit on the victim as evicting, and after
+                                                  FREE and ``evict_done`` a wake of the set and a
+                                                  replay that claims the freed way.
+================================================  ====================================================
+
+Sign-off runs it at the filter level as an extra bench beside the slice's
+bench, so that a filter mutant counts as caught when either bench fails. A
+release is judged on the slice's bench alone.
+
 Coverage and mutants
 --------------------
 
 Sign-off measures line and branch coverage over all runs, and draws mutants of
 the RTL, at each level: the bank (as ``u_bank0``), the filter and the whole
-slice. A mutant is caught when some run fails or hangs. The figures below
-come from the bench of commit 333eef5, with the slice's partitions as RTL:
+slice. A mutant is caught when some run fails or hangs. The slice's
+partitions are RTL in every figure below. The coverage and the bank's mutant
+figures come from the bench of commit 333eef5. The filter's and the slice's
+mutant figures come from sign-off's bench and mutant checks alone, run on the
+RTL and bench of commit 539f470 with the reference model described above.
 
 =========  =======  ========  ==============  ===============
 Level      Lines    Branches  Mutants caught  Control mutants
 =========  =======  ========  ==============  ===============
 hn_bank    99.8 %   99.5 %    29 of 30        19 of 20
-hn_filter  100 %    100 %     26 of 30        19 of 20
-hn_slice   99.7 %   99.5 %    28 of 30        18 of 20
+hn_filter  100 %    100 %     25 of 30        19 of 20
+hn_slice   99.7 %   99.5 %    28 of 30        17 of 20
 =========  =======  ========  ==============  ===============
 
-None of the filter's four survivors changes what the specification fixes at
+The filter's figures are those of the slice's bench alone, on which a release
+is judged. With the filter lanes bench beside it, the filter's sign-off
+catches 27 of 30 and 19 of 20.
+
+None of the filter's five survivors changes what the specification fixes at
 the slice's ports. Two of them change what it fixes at the filter's own lanes:
 reads granted during the sweep, which only a lookup sent before the sweep ends
-can show, and bit 0 of a hit's state, which the bank does not read. A
-testbench of the filter alone, ``hn_filter_tb``, drives those lanes and
-catches both. With it beside the slice's bench, the filter's figures are 28 of
-30 and 19 of 20. The other two change nothing that the specification fixes at
-the filter's lanes either. A stuck bit of a group's lookup pick changes only
-the order and the latency of lookups under contention, and the age bit of a
-lookup slot with the busy term of its update inverted is equivalent.
+can show, and bit 0 of a hit's state, which the bank does not read. The filter
+lanes bench drives those lanes and catches both. The other three change
+nothing that the specification fixes at the filter's lanes either. Two
+mutants of a group's lookup pick change only the order and the latency of
+lookups under contention, and the age bit of a lookup slot with the busy term
+of its update inverted is equivalent (see *Surviving mutants*). The slice's
+third surviving control mutant, the set compare of a parked entry's wake
+stuck, only adds filter accesses (see *Surviving mutants*).
 
 The filter's parity check and the parity error count are left out of the
 coverage at the filter and slice levels, because a way fails its parity check
@@ -339,9 +389,12 @@ Write clock of the payload macro inverted     The write address, data and enable
                                               writes a free one. Equivalence checking and the timing of the
                                               macro's pins cover it.
 A pointer bit of a group's lookup pick        With bit 1 of the pointer stuck at 1, bank 1 is read only
-stuck (``hn_filter_pick``)                    while banks 0 and 3 offer nothing, so only the order in which
-                                              a group reads the lookups of different banks, and their
-                                              latency, change. Replays still go ahead of first lookups.
+stuck, or the low bit of the granted bank     while banks 0 and 3 offer nothing. With the low bit of the
+inverted in the pointer's increment           granted bank inverted, the pointer moves from bank 0 to bank
+(``hn_filter_pick``)                          2 and back, and stays on bank 1 or 3 after a grant to it. So
+                                              only the order in which a group reads the lookups of
+                                              different banks, and their latency, change. Replays still go
+                                              ahead of first lookups.
                                               *Plan of the slice* (section *Filter*) fixes no order among
                                               the banks, and *Interface of the slice* leaves lookups of
                                               different lines of one group unordered (section *Ordering*)
@@ -352,7 +405,7 @@ stuck (``hn_filter_pick``)                    while banks 0 and 3 offer nothing,
                                               their entries and stop sending lookups. In the filter run a
                                               pointer with bit 1 set picks another bank than the true
                                               pointer in 344 of group 3's lookup reads, and every run still
-                                              passes on the mutant.
+                                              passes on either mutant.
 Age bit of a bank's two lookup slots in a     Inverted, it changes only the order of one bank's two waiting
 group (``hn_filter_lookup_slots``, older)     first lookups, or two replays, in one group. A waiting replay
                                               still goes first, and *Plan of the slice* (section *Filter*)
@@ -364,8 +417,9 @@ group (``hn_filter_lookup_slots``, older)     first lookups, or two replays, in 
                                               by side, given only that a grant finds a head and that a
                                               result is sent in the cycle after its grant, shows equal
                                               heads in every cycle whatever the bank sends, so the mutant
-                                              is equivalent at the filter's lanes. The same proof fails on
-                                              the inverted bit.
+                                              is equivalent at the filter's lanes (``make mutant-proofs``).
+                                              The same proof fails on the control mutant with the bit
+                                              itself inverted (``make fault-mutant-proofs``).
 Result lane lost to a lookup of any bank      The group reads its lookup again, as after a real conflict, so
 (``result_lost`` compare stuck)               only the latency under contention changes. The stream and
                                               workload runs still reach 1,000 requests per 1,000 cycles.

@@ -39,6 +39,8 @@ package hn_ref_model;
     bit credited = 0;
     bit retry_expected = 0;
     bit passed = 0;
+    ref_txn overtaken_by;
+    bit held_at_eviction = 0;
     bit must_accept = 0;
     bit must_retry = 0;
     bit freed = 0;
@@ -529,7 +531,9 @@ package hn_ref_model;
       end
       if (f.opcode == RSP_COMPDBIDRESP && !check_tag(f.dbid, "CompDBIDResp DBID")) return;
       check_completion_fields(t, f);
+      if (t.status == ST_PENDING && t.req.opcode == OPC_EVICT && !t.passed && served_before_eviction(t)) t.passed = 1;
       if (t.status == ST_PENDING && t.passed && t.req.opcode == OPC_EVICT) begin
+        if (t.overtaken_by != null) t.overtaken_by.snp_opt[t.core] = 0;
         resolve_floating(t, 1);
         return;
       end
@@ -552,8 +556,6 @@ package hn_ref_model;
       logic [4:0] holder = '0;
       bit holder_valid = 0;
       bit holder_maybe = 0;
-      logic [4:0] lone_holder = '0;
-      bit lone_holder_valid = 0;
 
       l = lines[t.line];
       position = -1;
@@ -632,13 +634,6 @@ package hn_ref_model;
       end
       others = l.presence & ~(32'h1 << t.core);
 
-      // a way marked evicting keeps its holders but not shared or unique, and a lone holder may be dirty,
-      // so a lookup that hits it may treat the holder as unique
-      if (!holder_valid && l.state == F_SHARED && $countones(others) == 1 && set_recently_full(t.line)) begin
-        for (int c = 0; c < 32; c++) if (others[c]) lone_holder = c[4:0];
-        lone_holder_valid = 1;
-      end
-
       if (channel == 0) begin
         // ReadNoSnp first
         if (holder_valid && !holder_maybe) begin
@@ -660,8 +655,13 @@ package hn_ref_model;
       if (channel == 2 && (opcode == SNP_NOTSHAREDDIRTYFWD || opcode == SNP_UNIQUEFWD)) begin
         int wanted = 0;
         wanted = (t.req.opcode == OPC_READSHARED) ? SNP_NOTSHAREDDIRTYFWD : SNP_UNIQUEFWD;
-        if (opcode == wanted && lone_holder_valid && target == lone_holder) begin
+        // A way marked evicting keeps its holders but not shared or unique, and a lone holder may be dirty,
+        // so a lookup that hits it may treat the holder as unique. An uncertain holder beside it may have
+        // been removed already by its Evict, which must then have been served.
+        if (opcode == wanted && !holder_valid && l.state == F_SHARED && others[target] &&
+            (definite & others & ~(32'h1 << target)) == 0 && set_recently_full(t.line)) begin
           evicting_hits++;
+          for (int c = 0; c < 32; c++) if (c != target && optional[c] && others[c]) decide_floating(l, c[4:0], 1);
           if (l.maybe[target]) decide_floating(l, target, 0);
         end else if (opcode != wanted || !holder_valid || target != holder) begin
           fail($sformatf("%s sent %s to core pair %0d; the filter shows %s", t.name(), opcode_name(2, opcode), target,
@@ -732,8 +732,10 @@ package hn_ref_model;
         p = l.queue[i];
         if (p.status == ST_ACTIVE) begin
           fail($sformatf("eviction of line 0x%010h started while %s was in flight", f.line, p.name()));
-        end else if (p.status == ST_PENDING && p.req.opcode == OPC_EVICT && l.presence[p.core]) begin
-          l.maybe[p.core] = 1;
+        end else if (p.status == ST_PENDING && p.req.opcode == OPC_EVICT) begin
+          p.overtaken_by = t;
+          p.held_at_eviction = l.presence[p.core] && !l.maybe[p.core];
+          if (l.presence[p.core]) l.maybe[p.core] = 1;
         end
       end
       if (now - 1 <= l.t_last_done) fail($sformatf("eviction of line 0x%010h started before the last flit of its predecessor was captured", f.line));
@@ -783,11 +785,27 @@ package hn_ref_model;
         fail($sformatf("%s for %s", opcode_name(2, f.opcode), t.name()));
       end
       if (t.kind == K_INVAL && t.mrd_seen) fail($sformatf("SnpCleanInvalid after the ReadNoSnp of %s", t.name()));
+
+      // an eviction that snoops an uncertain holder was looked up before that holder's Evict
+      if (t.victim && lines[t.line].maybe[target]) decide_floating(lines[t.line], target, 0);
       t.snp_sent[target] = 1;
       t.snp_req[target] = 0;
       t.snp_opt[target] = 0;
       t.resp_wait[target] = 1;
       check_snoop_fields(t, f);
+    endfunction
+
+    // An Evict that was waiting when an eviction of its line started may have
+    // been served ahead of it, with its Comp still in the egress. That holds
+    // as long as the eviction has not snooped the Evict's core pair, which it
+    // then never may.
+    function bit served_before_eviction(ref_txn t);
+      if (t.overtaken_by == null || t.overtaken_by.snp_sent[t.core]) return 0;
+      if (!t.credited && t.best_room <= 0) begin
+        fail($sformatf("%s accepted while bank %0d had at most %0d free entries and %0d unused grants", t.name(), t.bank,
+                       ENTRIES - t.snap_live_lo, t.snap_unused));
+      end
+      return 1;
     endfunction
 
     // requests of a line that have been overtaken by a later start
@@ -931,6 +949,13 @@ package hn_ref_model;
       end
       if (t.credited) fail($sformatf("credited return %s was refused with RetryAck", t.name()));
       t.status = ST_RETRIED;
+
+      // a refused Evict leaves its holder to the eviction that overtook it
+      if (t.req.opcode == OPC_EVICT && !t.passed && t.held_at_eviction && t.overtaken_by.status == ST_ACTIVE && t.overtaken_by.snp_opt[t.core]) begin
+        t.overtaken_by.snp_opt[t.core] = 0;
+        t.overtaken_by.snp_req[t.core] = 1;
+        lines[t.line].maybe[t.core] = 0;
+      end
       open_txns--;
       retry_acks++;
       clean_queue(lines[t.line]);

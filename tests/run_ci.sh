@@ -49,6 +49,12 @@ done
 run flow-bank make --no-print-directory ci-flow
 checks+=(flow-bank)
 
+# the proofs of surviving mutants, and one on a control mutant that must fail
+for proof in mutant-proofs fault-mutant-proofs; do
+  run "$proof" make --no-print-directory "$proof"
+  checks+=("$proof")
+done
+
 # the flow's own checks, each on a bad input that must fail
 for fault in unconstrained unmatched macro supply check; do
   run "fault-$fault" make --no-print-directory "fault-$fault"
