@@ -236,8 +236,24 @@ the level. Every level has its own chains: five in each bank,
 six in the filter, and seven in the top (six on ``clk``, one on ``mgmt_clk``),
 so that no chain holds more than about 1,200 flip-flops and none crosses a
 clock. The reset synchronizers' flip-flops have no scan twin and stay out of
-the chains, and no chain ends on a synchronizer's first stage. ``scan_en``
-gets a buffer tree in each level.
+the chains, and no chain ends on a synchronizer's first stage.
+
+``scan_en`` reaches every scan enable and clock gate test enable through a
+tree that the flow lays after global placement, in three levels and a trunk.
+A leaf buffer (BUFx4f) drives at most 24 pins of one 20 um tile, a branch
+buffer (BUFx8) at most 12 leaves of one 40 um column, and a trunk of one
+BUFx12f for each column on the core's middle line drives the column's
+branches and the next column's repeater, away from the buffer beside the
+port. No repair touches the tree, since at the top ``scan_en`` is held at 0 in
+the functional constraints and the repair would see no slew on it.
+
+=========  ==========  ======  ========  =====
+Level      Pins        Leaves  Branches  Trunk
+=========  ==========  ======  ========  =====
+hn_bank    5,885       258     23        4
+hn_filter  7,443       398     37        11
+hn_slice   7,097       405     46        21
+=========  ==========  ======  ========  =====
 
 Spare cells
 -----------
@@ -245,7 +261,22 @@ Spare cells
 Every level keeps spare cells, at least 2% of its cell area, on a grid of at
 most 16 um, so that no cell lies more than 20 um (Manhattan, between cell
 centres) from a spare flip-flop and from a spare two-input gate. A spare kit is
-a scan flip-flop, two NAND2, two NOR2, an inverter, an AOI22 and an XOR2, with
-a tie cell holding their inputs low. The spare flip-flop is clocked by ``clk``
-and joins a scan chain, so it stays on the clock tree from A0 on and the A1
-stepping adds no clock sink.
+a scan flip-flop, two NAND2, two NOR2, two inverters, an AOI22 and an XOR2,
+with a tie cell holding their inputs low. The spare flip-flop is clocked by
+``clk`` and joins a scan chain, so it stays on the clock tree from A0 on and
+the A1 stepping adds no clock sink.
+
+The mix and the places follow the cost of the A1 changes (*Plan of the
+slice*, *A1 stepping*). Besides the grid, kits stand in clusters of two
+columns beside the logic that each change patches: six beside the bank's
+grant counts (``u_grants``) and six beside its entries 30 and 31, and six
+beside each filter group's update queues. The top has no A1 change and only
+its grid.
+
+=========  =====  ========  ==========  ====================  =========================
+Level      Grid   Clusters  Two-input   Inverters and AOI22   A1 change needs
+=========  =====  ========  ==========  ====================  =========================
+hn_bank    90     2 x 6     408         204 and 102           57 (44, 12 and 1)
+hn_filter  216    4 x 6     960         480 and 240           121 (90, 25 and 6),
+                                                              29 to 31 in each group
+=========  =====  ========  ==========  ====================  =========================
