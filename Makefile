@@ -129,7 +129,7 @@ $(BUILD)/$(1)/$(1)_routed.png: $$($(1)_RESULTS)/6_final.def flow/layout_image.tc
 # the whole sign-off of the routed partition, one at a time, since each
 # takes several GB
 $(1)-signoff: $$($(1)_RESULTS)/6_final.gds
-	signoff run signoff/$(1).toml -j $$(THREADS)
+	signoff run signoff/$(1).toml -j $$(THREADS) $$(SIGNOFF_RECORD)
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-routed-image $(1)-signoff
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
@@ -361,7 +361,7 @@ hn_slice-bumps: $(hn_slice_RESULTS)/2_floorplan.odb flow/hn_slice/bump_sources.p
 
 # the whole sign-off of the routed top, after the partitions' own
 hn_slice-signoff: $(hn_slice_RESULTS)/6_final.gds
-	signoff run signoff/hn_slice.toml -j $(THREADS)
+	signoff run signoff/hn_slice.toml -j $(THREADS) $(SIGNOFF_RECORD)
 
 .PHONY: hn_slice-cts hn_slice-grt hn_slice-route hn_slice-final hn_slice-gds hn_slice-routed-image hn_slice-signoff
 hn_slice-cts: $(hn_slice_RESULTS)/4_cts.odb
@@ -378,7 +378,10 @@ hn_slice-early: $(hn_slice_RESULTS)/3_place.odb
 
 # the whole sign-off from a clean checkout: every level to GDS and through
 # the command, partitions first, then the own checks and simulations. It
-# goes on after a failure and fails at the end.
+# goes on after a failure and fails at the end. Each level's main figures are
+# written to runs/signoff.csv, to be committed; SIGNOFF_RECORD= judges them
+# against the file instead.
+SIGNOFF_RECORD ?= --record
 .PHONY: signoff
 signoff:
 	status=0; \
