@@ -1,14 +1,11 @@
 # The tree builder and the placed estimate after it give every clock wire the
 # same delay per length, while the router puts the long branches of the top's
-# tree on M6 and M7, whose wires are about half as slow as the short ones on
-# M2 to M4. The long branch to the east region (register block, register
-# crossing, status lanes) then arrives 65 to 80 ps ahead of the mean on routed
-# wires while the placed estimate shows it within 5 ps. On the global routes
-# the difference shows, so each subtree of the top's tree whose registers are
-# all early there gets delay buffers at its root, and is routed again.
+# tree on M6 and M7. On the global routes the difference shows, so the
+# partitions' clock pins and the subtrees of the top's tree whose registers
+# are all early there get delay buffers at their roots, and are routed again.
 # the flow sources this inside a procedure, so the names that the procedures
 # below share are declared global
-global scenes tolerance registers arrivals top_mean
+global block scenes tolerance registers arrivals top_mean aims partitions delay_cells index
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scenes {slow fast}
@@ -17,6 +14,13 @@ set tolerance 12.0
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+
+# The estimate takes the extraction rules. On the platform's wire values
+# alone it put the trunk of the tree some 100 ps late at SS, and the
+# partitions' registers 29 ps early of the top's, against the extracted
+# wires. With the rules the partitions' means land within 3 ps of
+# extraction and the top's register groups within 9 ps.
+set_extraction_rules_file $::env(RCX_RULES)
 estimate_parasitics -global_routing
 
 proc balance_arrival {pin scene} {
@@ -25,6 +29,60 @@ proc balance_arrival {pin scene} {
     return ""
   }
   expr {($early + $late) / 2.0}
+}
+
+proc balance_slew {pin scene} {
+  with_output_to_variable text {report_slews -scenes $scene -digits 3 $pin}
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> low high]} {
+    error "clock balance: no slew at [get_full_name $pin] in $scene"
+  }
+  return $high
+}
+
+# rising min_clock_tree_path and max_clock_tree_path of a view's clock pin,
+# as {slews mins maxs}, from the Liberty files of a scene
+proc clock_tree_paths {cell port files} {
+  foreach file $files {
+    if {[string match *.gz $file]} {
+      continue
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "cell (\"$cell\")" $text]
+    if {$start < 0} {
+      continue
+    }
+    set start [string first "pin(\"$port\")" $text $start]
+    set end [string first "\n    pin(" $text $start+1]
+    set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set tables {}
+    foreach kind {min max} {
+      set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
+      if {![regexp $pattern $group -> template values]} {
+        error "clock balance: no ${kind}_clock_tree_path at $cell/$port in $file"
+      }
+      lappend tables [split $values ,]
+    }
+    regexp [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}] $text -> slews
+    return [list [split $slews ,] {*}$tables]
+  }
+  error "clock balance: no view of $cell among $files"
+}
+
+proc view_insertion {tables slew} {
+  lassign $tables slews mins maxs
+  set index 1
+  while {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {
+    incr index
+  }
+  set low [lindex $slews $index-1]
+  set share [expr {($slew - $low) / ([lindex $slews $index] - $low)}]
+  set total 0.0
+  foreach values [list $mins $maxs] {
+    set total [expr {$total + [lindex $values $index-1] + $share * ([lindex $values $index] - [lindex $values $index-1])}]
+  }
+  expr {$total / 2.0}
 }
 
 # top registers of clk, without macros and clock gates, by instance name
@@ -68,13 +126,195 @@ proc scene_means {names} {
   return $means
 }
 
+proc gap_text {gaps} {
+  join [lmap gap $gaps {format %+.1f $gap}] /
+}
+
 set arrivals {}
 read_arrivals [dict keys $registers]
 set top_mean [scene_means [dict keys $registers]]
-puts "clock balance: top registers at [join [lmap v [dict values $top_mean] {format %.1f $v}] /] ps on the global routes"
+puts "clock balance: top registers at [gap_text [dict values $top_mean]] ps on the global routes"
+
+# partition clock pins, their views, and a place beside each outside the halo
+set partitions {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [$inst getName]
+    set port [[$iterm getMTerm] getName]
+    set views {}
+    foreach scene $scenes {
+      set files $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $scene])
+      dict set views $scene [clock_tree_paths [[$inst getMaster] getName] $port $files]
+    }
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set sides [list \
+      [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - 3 * $dbu}] $y] \
+      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + 2 * $dbu}] $y] \
+      [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - 2 * $dbu}]] \
+      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + 2 * $dbu}]]]
+    set location [lmap value [lindex [lsort -real -stride 2 -index 0 $sides] 1] {expr {$value / double($dbu)}}]
+    dict set partitions $name [list [get_pins $name/$port] $views $location]
+  }
+}
+
+# mean arrival at a partition's registers: its clock pin and the middle of
+# its view's paths
+proc partition_mean {name} {
+  global partitions scenes
+  lassign [dict get $partitions $name] pin views
+  set means {}
+  foreach scene $scenes {
+    dict set means $scene [expr {[balance_arrival $pin $scene] + [view_insertion [dict get $views $scene] [balance_slew $pin $scene]]}]
+  }
+  return $means
+}
+
+# gaps of a mean to an aim, at each corner, positive when early
+proc scene_gaps {aim means} {
+  global scenes
+  lmap scene $scenes {expr {[dict get $aim $scene] - [dict get $means $scene]}}
+}
+
+set delay_cells {}
+foreach size {2 3 4} {
+  foreach vt {R L SL} {
+    lappend delay_cells BUFx${size}_ASAP7_75t_$vt
+  }
+}
+
+# Buffers go one after the other in front of a pin, each of the cell that
+# leaves the worse corner nearest its aim, while one does better than the
+# chain without it and leaves neither corner late by more than the
+# tolerance. The gap command gives the gap at each corner. The long
+# branches are early by more at SS than at FF, so a chain often ends with
+# SS early and FF late. The new nets are short and are left unrouted until
+# every chain stands.
+proc worst_gap {gaps} {
+  tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]
+}
+
+proc delay_chain {pin location gap_command label} {
+  global delay_cells tolerance index block
+  set gaps [{*}$gap_command]
+  while 1 {
+    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
+      -buffer_name clock_balance_$index -net_name clock_balance_$index]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    [[$buffer_inst findITerm Y] getNet] setSigType CLOCK
+    set best ""
+    set best_gaps $gaps
+    foreach cell $delay_cells {
+      replace_cell $buffer $cell
+      set trial [{*}$gap_command]
+      if {[tcl::mathfunc::min {*}$trial] > -$tolerance && [worst_gap $trial] < [worst_gap $best_gaps] - 1.0} {
+        set best $cell
+        set best_gaps $trial
+      }
+    }
+    if {$best eq ""} {
+      remove_buffers $buffer
+      break
+    }
+    replace_cell $buffer $best
+    set_dont_touch $buffer
+    set gaps [{*}$gap_command]
+    puts "clock balance: clock_balance_$index as $best ahead of $label, [gap_text $gaps] ps early"
+    incr index
+  }
+  return $gaps
+}
+
+set index 0
+global_route -start_incremental
+
+# partitions first, aimed at the top registers' mean
+proc partition_gap {name} {
+  global top_mean
+  scene_gaps $top_mean [partition_mean $name]
+}
+dict for {name partition} $partitions {
+  lassign $partition pin views location
+  puts "clock balance: $name [gap_text [partition_gap $name]] ps early of the top registers"
+  delay_chain $pin $location [list partition_gap $name] [get_full_name $pin]
+}
+
+# A top register that launches into a partition or captures from one is
+# aimed at the mean of the partitions that it faces, every other at the top
+# registers' mean.
+read_arrivals [dict keys $registers]
+set faces {}
+dict for {name partition} $partitions {
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only] [get_fanout -from $outputs -endpoints_only]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set register [get_full_name [get_property $pin instance]]
+    if {![dict exists $registers $register]} {
+      continue
+    }
+    if {![dict exists $faces $register] || $name ni [dict get $faces $register]} {
+      dict lappend faces $register $name
+    }
+  }
+}
+set partition_means {}
+dict for {name partition} $partitions {
+  dict set partition_means $name [partition_mean $name]
+}
+set aims {}
+set kinds {}
+dict for {register names} $faces {
+  set names [lsort $names]
+  set aim {}
+  foreach scene $scenes {
+    set total 0.0
+    foreach name $names {
+      set total [expr {$total + [dict get $partition_means $name $scene]}]
+    }
+    dict set aim $scene [expr {$total / [llength $names]}]
+  }
+  dict set aims $register $aim
+  dict lappend kinds $names $register
+}
+dict for {names members} $kinds {
+  puts [format "clock balance: %d registers face %s, %s ps early of it" [llength $members] [join $names ,] \
+    [gap_text [scene_gaps [dict get $aims [lindex $members 0]] [scene_means $members]]]]
+}
+
+# gap of a subtree's registers at each corner, each kind by its own aim,
+# that of the least early kind
+proc subtree_gap {names} {
+  global top_mean aims scenes
+  set groups {}
+  foreach name $names {
+    dict lappend groups [expr {[dict exists $aims $name] ? [dict get $aims $name] : $top_mean}] $name
+  }
+  set least [lmap scene $scenes {expr 1e30}]
+  dict for {aim members} $groups {
+    set least [lmap gap [scene_gaps $aim [scene_means $members]] low $least {expr {min($gap, $low)}}]
+  }
+  return $least
+}
+
+proc subtree_gap_read {names} {
+  read_arrivals $names
+  subtree_gap $names
+}
 
 # the tree below a buffer, inverter or clock gate: its top registers and
-# whether it also feeds a partition or a macro, which stay as they are
+# whether it also feeds a partition or a macro, which stay as they are. The
+# database escapes the brackets of a name that the timer gives bare, so
+# without the map the registers behind gen_filter_lanes[1] and the like
+# were left out of their subtree.
 proc subtree {inst} {
   global registers
   set names {}
@@ -90,10 +330,11 @@ proc subtree {inst} {
       }
       set load [$iterm getInst]
       set master [$load getMaster]
+      set name [string map {\\ {}} [$load getName]]
       if {[$master isBlock]} {
         set fixed 1
-      } elseif {[dict exists $registers [$load getName]]} {
-        lappend names [$load getName]
+      } elseif {[dict exists $registers $name]} {
+        lappend names $name
       } elseif {[regexp {^(BUF|INV|HB|ICG|CKINV)} [$master getName]]} {
         lassign [subtree $load] below below_fixed
         lappend names {*}$below
@@ -105,34 +346,22 @@ proc subtree {inst} {
   list $names $fixed $children
 }
 
-# the highest tree cells whose registers are, at both corners, early by more
-# than the tolerance on average, and none of them late of the mean
+# the highest tree cells whose registers are, kind by kind, early of their
+# aims by more than the tolerance at one corner and late by no more than
+# half of it at the other
 proc early_roots {inst} {
-  global top_mean tolerance scenes arrivals
+  global tolerance
   lassign [subtree $inst] names fixed children
   if {![llength $names]} {
     return {}
   }
   if {!$fixed} {
-    set means [scene_means $names]
-    set early 1
-    foreach scene $scenes {
-      if {[dict get $top_mean $scene] - [dict get $means $scene] < $tolerance} {
-        set early 0
-      }
+    set gaps [subtree_gap $names]
+    if {[tcl::mathfunc::max {*}$gaps] > $tolerance && [tcl::mathfunc::min {*}$gaps] > -$tolerance / 2} {
+      return [list [list $inst $names]]
     }
-    if {$early} {
-      set latest -1e30
-      foreach name $names {
-        set latest [expr {max($latest, [dict get $arrivals $name slow])}]
-      }
-      if {$latest < [dict get $top_mean slow]} {
-        return [list [list $inst $names]]
-      }
-    }
-    if {[llength $names] >= 20} {
-      puts [format "clock balance: %s feeds %d registers, %s ps early, kept" [$inst getName] [llength $names] \
-        [join [lmap scene $scenes {format %.1f [expr {[dict get $top_mean $scene] - [dict get $means $scene]}]}] /]]
+    if {[llength $names] >= 20 && [tcl::mathfunc::max {*}$gaps] > 0} {
+      puts [format "clock balance: %s feeds %d registers, %s ps early, kept" [$inst getName] [llength $names] [gap_text $gaps]]
     }
   }
   set roots {}
@@ -148,73 +377,45 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
     lappend root_cells [$iterm getInst]
   }
 }
-set roots {}
-foreach cell $root_cells {
-  lappend roots {*}[early_roots $cell]
-}
 
-set delay_cells {}
-foreach size {2 3 4} {
-  foreach vt {R L SL} {
-    lappend delay_cells BUFx${size}_ASAP7_75t_$vt
+# A subtree delayed for its least early kind can hold kinds that are still
+# early, so the roots are looked for again on the new arrivals.
+for {set round 1} {$round <= 3} {incr round} {
+  set roots {}
+  foreach cell $root_cells {
+    lappend roots {*}[early_roots $cell]
   }
-}
-
-# gap of a subtree's mean to the top's, the worse of the corners, positive when early
-proc subtree_gap {names} {
-  global top_mean scenes
-  read_arrivals $names
-  set means [scene_means $names]
-  set gaps [lmap scene $scenes {expr {[dict get $top_mean $scene] - [dict get $means $scene]}}]
-  list [tcl::mathfunc::min {*}$gaps] $gaps
-}
-
-global_route -start_incremental
-set index 0
-foreach root $roots {
-  lassign $root inst names
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
+  if {![llength $roots]} {
+    break
   }
-  set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
-  lassign [$input getAvgXY] found x y
-  lassign [subtree_gap $names] gap gaps
-  puts [format "clock balance: %s feeds %d registers, %s ps early" [$inst getName] [llength $names] \
-    [join [lmap g $gaps {format %.1f $g}] /]]
-
-  # buffers one after the other, each of the cell that leaves the smallest
-  # gap without making the subtree late at either corner. The new nets are
-  # short and are left unrouted until every chain stands.
-  while {$gap > $tolerance / 2} {
-    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clock_balance_$index -net_name clock_balance_$index]
-    set buffer_inst [$block findInst [get_full_name $buffer]]
-    [[$buffer_inst findITerm Y] getNet] setSigType CLOCK
-    set best ""
-    set best_gap $gap
-    foreach cell $delay_cells {
-      replace_cell $buffer $cell
-      lassign [subtree_gap $names] trial
-      if {$trial > -$tolerance / 2 && abs($trial) < abs($best_gap)} {
-        set best $cell
-        set best_gap $trial
-      }
+  set before $index
+  foreach root $roots {
+    lassign $root inst names
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
     }
-    if {$best eq ""} {
-      remove_buffers $buffer
-      break
-    }
-    replace_cell $buffer $best
-    set_dont_touch $buffer
-    set gap $best_gap
-    puts [format "clock balance: clock_balance_%d as %s ahead of %s, %.1f ps early" $index $best [$inst getName] $gap]
-    incr index
+    set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+    lassign [$input getAvgXY] found x y
+    puts [format "clock balance: %s feeds %d registers, %s ps early" [$inst getName] [llength $names] [gap_text [subtree_gap $names]]]
+    delay_chain $pin [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] [list subtree_gap_read $names] [$inst getName]
+  }
+  read_arrivals [dict keys $registers]
+  if {$index == $before} {
+    break
   }
 }
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-puts "clock balance: $index delay buffers in [llength $roots] subtrees"
+read_arrivals [dict keys $registers]
+puts "clock balance: $index delay buffers, top registers at [gap_text [dict values [scene_means [dict keys $registers]]]] ps"
+dict for {name partition} $partitions {
+  puts "clock balance: $name [gap_text [scene_gaps $top_mean [partition_mean $name]]] ps early of the top registers"
+}
+dict for {names members} $kinds {
+  puts [format "clock balance: %d registers facing %s %s ps early of it" [llength $members] [join $names ,] \
+    [gap_text [scene_gaps [dict get $aims [lindex $members 0]] [scene_means $members]]]]
+}
 write_guides $::env(RESULTS_DIR)/route.guide
