@@ -143,9 +143,11 @@ Findings of the first review
      - 2.5% for the top and 0.5% for each partition; bumps given as points
        over their pads; finer bump pitch over the filter if needed.
      - signoff ir at each level
-     - Bank 0.255% and 0.251%, filter 0.459% and 0.377% (both 7ad44f6),
-       against 0.5%. The top fails at 3.69% and 3.30% against 2.5% (ce82b4d),
-       at the west edge, so the split is exceeded.
+     - Bank 0.361% and 0.346%, filter 0.459% and 0.416% (764d208), against
+       0.5%. Top 1.05% and 1.78% (ef7a7af) against 2.5%, after its M3 straps
+       were halved in pitch and the west region got M6 straps of its own
+       (3.69% and 3.30% at ce82b4d). The split reads 1.51% and 2.20% against
+       3% a rail.
    * - DR-15
      - The single inbound and outbound response channels cannot carry a
        request's responses every cycle.

@@ -311,10 +311,14 @@ gates, one in each polarity, so its row holds one inverter more than its
 delta. With every port in RTL polarity the deltas take 60 cells in the bank
 and 28 in each group.
 
-A spare site holds two NAND2, two NOR2, one inverter, one AOI22, one XOR2 and
-one flip-flop, and a NAND2 or NOR2 with joined inputs serves as an inverter.
-The bank change therefore fits 13 of the bank's 90 sites. The group changes fit
-7, 8, 8 and 7 sites, 30 of the filter's 216.
+A spare site holds two NAND2, two NOR2, two inverters, one AOI22, one XOR2
+and one flip-flop, and a NAND2 or NOR2 with joined inputs serves as an
+inverter. The bank change therefore takes 11 of the bank's 102 sites and a
+group change 6 to 8 of the filter's 240. Besides the grid, six sites stand
+beside the bank's grant counts and six beside its entries 30 and 31, and six
+beside each filter group's update queues, so that each change finds its
+gates within a few microns of the logic it patches (*Floorplan, clocking
+and power*, *Spare cells*).
 
 The deltas take over these A0 signals:
 

@@ -80,19 +80,32 @@ Figures
 -------
 
 The middle column is sign-off's ir, clocks, electrical and slack checks alone
-on the top of c3cf848's flow with the partitions of that run.
+on the top of c3cf848's flow with the partitions of that run. The last is the
+top's whole sign-off in ``make signoff`` at ef7a7af, on the partitions whose
+own whole sign-offs passed at 764d208 (lock does not apply in a clone, which
+holds no copy of the lock to compare)::
+
+  SIGNOFF PASS hn_slice-a0: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  PASS  drc          3 of 3 items passed, 4729 s
+  drop/VDD 1.0456 % (at most 2.5), 6.59 mV at clkbuf_leaf_3_clk (68.526, 79.11)
+  drop/VSS 1.7849 % (at most 2.5), 11.2 mV at clkbuf_leaf_29_clk (361.638, 58.86)
+  port_skew/func/SS/clk 0.022689 ns (at most 0.05555); 0 of 340 port registers over
+  SIGNOFF PASS hn_bank-a0: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS hn_filter-a0: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  own checks: 12 passed, 0 failed, 0 listed misses
+  own sims: 6 passed, 0 failed, 0 listed misses
 
 ====================================  ================  ================  ================
 Figure                                first sign-off    checks alone      final
 ====================================  ================  ================  ================
-layout                                ce82b4d           c3cf848           764d208
-drop, VDD                             3.69%             1.07%             FINAL_VDD
-drop, VSS                             3.30%             1.29%             FINAL_VSS
-M4.W.3 markers                        694               not run           FINAL_DRC
-port register skew at SS              80.5 ps           44.1 ps           FINAL_SKEW
-scan enable slew, worst               0.44 ns (53)      passes            FINAL_SLEW
-setup at SS                           +72.2 ps          +29.5 ps          FINAL_SETUP
-hold at FF                            +4.9 ps           +6.2 ps           FINAL_HOLD
+layout                                ce82b4d           c3cf848           ef7a7af
+drop, VDD                             3.69%             1.07%             1.05%
+drop, VSS                             3.30%             1.29%             1.78%
+M4.W.3 markers                        694               not run           0 judged
+port register skew at SS              80.5 ps           44.1 ps           22.7 ps
+scan enable slew, worst               0.44 ns (53)      passes            passes
+setup at SS                           +72.2 ps          +29.5 ps          +54.3 ps
+hold at FF                            +4.9 ps           +6.2 ps           +7.7 ps
 ====================================  ================  ================  ================
 
 Clock levels
@@ -107,3 +120,15 @@ the extraction rules, aims each register that faces a partition at that
 partition's mean, and delays the filter's clock pin as well; the check
 passes with no pair over the bound (*Clock levels across the partition
 boundaries*).
+
+Not checked here
+----------------
+
+Sign-off's drc check ran its deck on the 283 windows of the die's 1,411
+that it draws, and does not judge 165,489 markers of 17 rules that stock
+blocks break too. Its levels check does not apply, because the partitions
+stand at the top as views with their netlists, so the slice is timed across
+the partitions by the own flat check alone (setup +23.5 ps at SS, hold
++4.9 ps at FF). The global route of the final top counts 1,459 over the
+router's adjusted capacity (221 at ce82b4d), most of it from the denser M3
+and M6 straps, and detailed routing ends with no violation.

@@ -263,3 +263,83 @@ variants in the build folder and changed no committed setting.
      - 0
      - 0
      - 29,010 (54%)
+   * - :doc:`hn_slice_timing_correlation`
+     - hn_slice
+     - ce82b4d
+     - routed layout timed in both settings
+     - +72.2 / -7.8
+     - 0 / -7.8
+     - +4.9 / -17.1
+     - 221
+     - 0
+     - 102,276 (76%)
+   * - :doc:`hn_slice_west_grid`
+     - hn_slice
+     - 5f3ac06 (trial)
+     - GDS, sign-off power and drop only
+     - n/a / +8.2
+     - 0
+     - n/a
+     - 858
+     - 0
+     - n/a
+   * - :doc:`hn_bank_macro_vias`
+     - hn_bank
+     - 349f1d3 (trial)
+     - GDS, one-rule check of M4.W.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - :doc:`hn_slice_closure`
+     - hn_slice
+     - c3cf848
+     - GDS, sign-off's ir, clocks, electrical and slack only
+     - +29.5 / +13.1
+     - 0
+     - +6.2
+     - n/a
+     - 0
+     - n/a
+   * - :doc:`hn_slice_clock_levels`
+     - hn_slice
+     - 764d208 (trial)
+     - GDS, sign-off's slack and clocks only
+     - +54.3 / +33.9
+     - 0
+     - +7.7 / +8.8
+     - n/a
+     - 0
+     - 102,071 (76%)
+   * - :doc:`hn_slice_closure`
+     - hn_bank
+     - 764d208
+     - GDS, whole sign-off (PASS)
+     - +24.1 / +18.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,552 (46%)
+   * - :doc:`hn_slice_closure`
+     - hn_filter
+     - 764d208
+     - GDS, whole sign-off (PASS)
+     - +15.3 / +2.0
+     - 0
+     - +10.3
+     - 29
+     - 0
+     - 29,033 (54%)
+   * - :doc:`hn_slice_closure`
+     - hn_slice
+     - ef7a7af
+     - GDS, whole sign-off (PASS)
+     - +54.3 / +32.2
+     - 0
+     - +7.7 / +8.8
+     - 1,459
+     - 0
+     - 102,071 (75%)

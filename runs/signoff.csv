@@ -1,5 +1,5 @@
 name,figure,value
-hn_bank-a0,bench_cycles,6277
+hn_bank-a0,bench_cycles,6033
 hn_bank-a0,bench_latency_cycles_max,13
 hn_bank-a0,bench_requests_per_kcycle,1000
 hn_bank-a0,bench_stride_16_requests_per_kcycle,1000
@@ -11,18 +11,18 @@ hn_bank-a0,bench_util_req_out_pct,49.8
 hn_bank-a0,bench_util_rsp_in_pct,72
 hn_bank-a0,bench_util_rsp_out_pct,49.5
 hn_bank-a0,bench_util_snp_out_pct,1.2
-hn_bank-a0,cell_area_um2,4326.15
+hn_bank-a0,cell_area_um2,4285.11
 hn_bank-a0,core_area_um2,9975.87
 hn_bank-a0,die_area_um2,10458.1
 hn_bank-a0,excepted_endpoints,0
 hn_bank-a0,exceptions,2
-hn_bank-a0,hold_slack_ns,0.009729
+hn_bank-a0,hold_slack_ns,0.005254
 hn_bank-a0,period_ns,1.111
-hn_bank-a0,power_mw,9.75566
-hn_bank-a0,setup_slack_ns,0.019828
+hn_bank-a0,power_mw,9.82293
+hn_bank-a0,setup_slack_ns,0.024146
 hn_bank-a0,synth_cells,21943
-hn_bank-a0,timed_endpoints,23900
-hn_bank-a0,wire_length_um,165852
+hn_bank-a0,timed_endpoints,23924
+hn_bank-a0,wire_length_um,164740
 hn_filter-a0,bench_cycles,6033
 hn_filter-a0,bench_latency_cycles_max,13
 hn_filter-a0,bench_requests_per_kcycle,1000
@@ -35,18 +35,18 @@ hn_filter-a0,bench_util_req_out_pct,49.8
 hn_filter-a0,bench_util_rsp_in_pct,72
 hn_filter-a0,bench_util_rsp_out_pct,49.5
 hn_filter-a0,bench_util_snp_out_pct,1.2
-hn_filter-a0,cell_area_um2,6307.21
+hn_filter-a0,cell_area_um2,6329.83
 hn_filter-a0,core_area_um2,54066.8
 hn_filter-a0,die_area_um2,55274.3
 hn_filter-a0,excepted_endpoints,0
 hn_filter-a0,exceptions,2
-hn_filter-a0,hold_slack_ns,0.010803
+hn_filter-a0,hold_slack_ns,0.010281
 hn_filter-a0,period_ns,1.111
-hn_filter-a0,power_mw,97.2503
-hn_filter-a0,setup_slack_ns,0.01359
+hn_filter-a0,power_mw,97.1764
+hn_filter-a0,setup_slack_ns,0.01533
 hn_filter-a0,synth_cells,28026
-hn_filter-a0,timed_endpoints,34340
-hn_filter-a0,wire_length_um,655352
+hn_filter-a0,timed_endpoints,34388
+hn_filter-a0,wire_length_um,648140
 hn_slice-a0,bench_cycles,6033
 hn_slice-a0,bench_latency_cycles_max,13
 hn_slice-a0,bench_requests_per_kcycle,1000
@@ -59,16 +59,16 @@ hn_slice-a0,bench_util_req_out_pct,49.8
 hn_slice-a0,bench_util_rsp_in_pct,72
 hn_slice-a0,bench_util_rsp_out_pct,49.5
 hn_slice-a0,bench_util_snp_out_pct,1.2
-hn_slice-a0,cell_area_um2,4992.89
+hn_slice-a0,cell_area_um2,4788.2
 hn_slice-a0,core_area_um2,135230
 hn_slice-a0,die_area_um2,137369
 hn_slice-a0,excepted_endpoints,392
 hn_slice-a0,exceptions,16
-hn_slice-a0,hold_slack_ns,0.004943
+hn_slice-a0,hold_slack_ns,0.007664
 hn_slice-a0,max_delays_ns,11.111
 hn_slice-a0,period_ns,1.111
-hn_slice-a0,power_mw,4.65438
-hn_slice-a0,setup_slack_ns,0.072193
+hn_slice-a0,power_mw,4.57111
+hn_slice-a0,setup_slack_ns,0.054329
 hn_slice-a0,synth_cells,14126
 hn_slice-a0,timed_endpoints,30940
-hn_slice-a0,wire_length_um,584082
+hn_slice-a0,wire_length_um,592026
