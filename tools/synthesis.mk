@@ -7,3 +7,11 @@ define run_synthesis
 	  || { tail -30 $(2)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(2)/synth.log
 endef
+
+# a metal-only patch, module $(1) with constraints $(4) and parameters $(5),
+# from sources $(2), mapped onto the spare kit into netlist $(3)
+define run_patch_synthesis
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_SOURCES="$(2)" PATCH_CELLS="$(PATCH_CELLS)" \
+	$(SYNTH_EXE) tools/patch_synth.tcl $(1) $(3) $(4) $(5) > $(3:.v=.log) 2>&1 || { tail -30 $(3:.v=.log); exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(3:.v=.log)
+endef
