@@ -76,9 +76,9 @@
       "+test=resets",
       "+test=registers",
       "+test=stalls",
-      "+test=stress +seed=1",
-      "+test=stress +seed=2",
-      "+test=stress +seed=18"
+      "+test=stress +seeds=1,2,18",
+      "+test=kept",
+      "+test=priority"
     ]
   },
   "spec": "doc/plan.rst",

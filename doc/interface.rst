@@ -12,6 +12,11 @@ until an inbound flit shows that its data has moved.
 This document gives everything that is seen at the ports and registers. The
 units behind them are described in the plan.
 
+Both steppings of the slice have these ports. A1 differs from A0 in how a bank
+gives out its last two request entries and in the order in which a filter
+group serves updates. Each difference is given beside the A0 rule, under
+*Retries and protocol credits* and *Filter updates*.
+
 Ports
 -----
 
@@ -339,14 +344,32 @@ never waits for a request entry. The filter chooses a victim only in a bank
 that has a free eviction entry, and otherwise waits with the request until one
 frees.
 
+Filter updates
+--------------
+
+Each filter group reads one lookup or one update a cycle, and a
+read-modify-write that has started writes before the next read. A group holds
+up to two updates from each bank. An update shows at the ports when its entry
+is freed: the next request of its line starts, or a full bank sends a
+PCrdGrant.
+
+A0 reads a waiting lookup ahead of every update, so the updates of a group,
+and the entries that wait for them, wait as long as lookups of that group keep
+arriving. A1 reads updates first while six or more wait in the group, and
+lookups first again as soon as five or fewer wait. An update that follows an
+access to its own set by one cycle waits that cycle in either stepping.
+
 Retries and protocol credits
 ----------------------------
 
-Each bank has ``ENTRIES`` request entries (32 in this stepping). Requests are
+Each bank has ``ENTRIES`` request entries (32), numbered from 0. Requests are
 divided into two classes: reads (ReadShared, ReadUnique) and write-backs
 (WriteBackFull, Evict). A bank counts, for each class, the PCrdGrants that it
-has sent and that have not yet been used.
+has sent and that have not yet been used. Its margin is the number of its free
+request entries less its unused grants of both classes.
 
+* An accepted request takes the lowest free entry of its bank, which its slice
+  tag shows.
 * A request with AllowRetry set is accepted only if the bank's free entries
   outnumber its unused grants of both classes together. Otherwise the bank
   answers RetryAck with ``PCrdType = {1'b0, class, bank[1:0]}``, where class
@@ -363,6 +386,33 @@ has sent and that have not yet been used.
   pair must not have more than 7 retried requests waiting for grants in one
   bank and class.
 
+Kept entries in A1
+~~~~~~~~~~~~~~~~~~
+
+In A1 the last two request entries of each bank, 30 and 31, are kept for
+write-backs. A kept entry is open while it is free and no unused write-back
+grant is left to take it, so a bank has as many open kept entries as it has
+free kept entries beyond its unused write-back grants. The rules above hold
+with these changes:
+
+* A write-back takes entry 30, else entry 31, while one of them is free, and
+  the lowest free entry otherwise. A read takes the lowest free entry, which is
+  never a kept one.
+* A read with AllowRetry set is accepted only while the margin exceeds the
+  number of open kept entries. A read is therefore retried when only kept
+  entries are free, and a credited read always finds an entry below them. A
+  write-back is accepted on the A0 rule.
+* A retried read waits for a grant only while the margin exceeds the number of
+  open kept entries by two, or by one in a cycle in which the bank accepts no
+  request. A grant for a freed kept entry therefore goes to a write-back, and
+  none is sent while no write-back waits. Grants alternate between the classes
+  only while both may be granted, so write-backs can receive several grants in
+  a row.
+
+For example, with entry 0 and entry 30 free and one unused read grant, a new
+read is retried in A1, because accepting it would leave the credited read only
+entry 30. A0 accepts it into entry 0, and the credited read takes entry 30.
+
 Ordering
 --------
 
@@ -374,11 +424,15 @@ A request and an eviction of one line                    in the order in which t
 Requests to different lines of one bank                  no order between them
 Requests to one bank while it is full                    each is retried; the credited return always finds an entry
 A credited return and a new request in one cycle         the credited return has its entry; the new one may be retried
+A new read and a credited read in A1                     the new read is retried unless entries below the kept ones
+                                                         remain for both (see *Kept entries in A1*)
 Misses to one filter set                                 each claims its own way; a new miss never takes a way
                                                          freed while misses of its set wait; the order among the
                                                          waiting misses is free (see *Filter capacity and evictions*)
 Two requests to one filter set in flight                 the second access waits until the first has written the set
 Requests to different lines of one filter group          no order between them
+An update and a lookup waiting in one filter group       A0: the lookup first; A1: the update first while six or more
+                                                         updates wait in the group (see *Filter updates*)
 A response and the request of its line                   the response is counted by its own entry only
 Two responses in one cycle                               impossible: one inbound response channel
 Register access and a main reset                         see *Resets*

@@ -29,7 +29,8 @@ Core pairs (32)         Keep a state (I, SC, UC, UD) and a data version per line
                         request with its PCrdGrant.
 Memory side             Returns CompData to the requester for ReadNoSnp, writes the data of
                         write-backs and dirty snoops, and answers each write with Comp. Its
-                        latencies can be set per line.
+                        latencies can be set per line, and the writes of a line can be held
+                        back until a case lets them go.
 Data channel            Carries CompData and write data between core pairs and memory with a
                         delay, since the slice moves no data.
 Register master         Runs the four-phase handshake on ``mgmt_clk`` and watches it for a
@@ -51,6 +52,14 @@ or all ones.
 The register master judges the port only once the management reset has acted,
 because a netlist starts from random values and may show ``reg_ack`` high
 before its reset.
+
+The bench and the reference model follow the A0 rules unless the run is given
+``+stepping=a1``, which selects the A1 rules of *Interface of the slice* for
+the kept entries and the filter updates. Every run that assumes one of those
+rules states its expectation for each stepping. The A1 design descriptions run
+the same list as A0, each with ``+stepping=a1``, on the sources with both A1
+patches applied (``make a1-rtl``), so every run is simulated on both
+steppings.
 
 A run passes when it ends with ``BENCH PASS``. Every failed check prints a
 line starting with ``BENCH FAIL``. A watchdog fails the run when no flit moves
@@ -105,15 +114,28 @@ allowed order:
 
 Retries are judged from what the ports show. A RetryAck is accepted only if
 the bank may have been full: its entries in use, counting every request that
-may hold one, together with the grants it may owe reach ``ENTRIES``. A request
-with AllowRetry set that is accepted while the bank's free entries cannot have
-outnumbered its unused grants fails. Because a request can wait in the bank's
-input buffer behind one that cannot yet be refused, the free entries are taken
-at their most between the request's capture and its first flit, counting only
-entries whose transactions have started and not finished. A credited return
-must be accepted. Every PCrdGrant must name the bank and class of a retried request of its core
-pair, grants must alternate between classes while both wait, and every retried
-request must be granted before the bench goes idle.
+may hold one, together with the grants it may owe reach ``ENTRIES``. In A1 a
+read may also be refused while only the kept entries are free, so for a read
+the bound is ``ENTRIES`` less two. A request with AllowRetry set that is
+accepted while the bank's free entries cannot have outnumbered its unused
+grants fails. Because a request can wait in the bank's input buffer behind one
+that cannot yet be refused, the free entries are taken at their most between
+the request's capture and its first flit, counting only entries whose
+transactions have started and not finished. A credited return must be
+accepted. Every PCrdGrant must name the bank and class of a retried request of
+its core pair, and every retried request must be granted before the bench goes
+idle. Grants must alternate between classes while both wait. In A1 a read
+waits for a grant only while an entry outside the kept ones is open, which the
+ports do not show, so the model accepts several write-back grants in a row but
+never two read grants in a row while a write-back waits.
+
+The entry that a request takes is checked from the slice tag of its first flit
+(a read's first snoop or ReadNoSnp, a WriteBackFull's CompDBIDResp). Every
+entry below it must have been in use, so the bank must have held at least that
+many requests captured before it. In A1 a read must never take entry 30 or 31,
+and a write-back that takes entry 31, or an entry below the kept ones, must
+have met one or two write-backs or Evicts in the bank, which alone hold kept
+entries. An Evict's entry is not seen at the ports.
 
 Register reads are predicted from the model's own count of accepted requests
 and RetryAcks, the error events that the bench caused, and the values
@@ -174,34 +196,43 @@ predicted. The lines go back at most six from each core pair at a time,
 because a core pair may have no more than seven requests retried in one bank
 and class.
 
-==========================  ================================================================================
-Plusargs                    Checks
-==========================  ================================================================================
-``+test=workload``          Sustained workload with its figures.
-``+test=groups``            Streams of stride 1, 2, 16 and 64 lines, each at 990 requests per 1,000 cycles
-                            or more and spread over the four filter groups within 20% to 30% each. A burst
-                            of ``ENTRIES`` requests into bank 0 and into bank 3, captured in at most two
-                            cycles more than that and none retried.
-``+test=latency``           First snoop or memory read at most 16 cycles after capture, for a miss, a
-                            forwarding snoop, an invalidation and a ReadUnique miss in every bank
-                            (``latency_cycles_max``). Requesters whose SrcID has bits 6:5 set.
-``+test=order``             Requests that meet on one line (table below).
-``+test=filter``            Full sets, victims and parked lookups, and a miss that waits for a way in every
-                            set of every group (table below).
-``+test=retry``             Full banks, RetryAck and PCrdGrant per class, credited returns racing new
-                            requests, and the order of grants in every bank.
-``+test=resets``            Each reset alone in mid-traffic and across register accesses (table below).
-``+test=registers``         Register map, misaligned and unmapped addresses, read-only writes, errors and
-                            write-one-to-clear, responses that no entry expects, new node IDs in every flit, a
-                            credit beyond 15 lost.
-``+test=stalls``            The completion channel stalled with each bank full in turn: requests held in the
-                            bank's input buffer behind a refused one and then accepted, and every request entry
-                            holding an Evict, or in bank 0 a WriteBackFull, whose completion waits.
-``+test=stress +seed=1``    Random traffic on three crowded sets and 20 other lines, with random latencies,
-                            outbound credit stalls, and dirty data that may reach memory before its
-                            response.
-``+test=stress +seed=2``    The same with another seed.
-==========================  ================================================================================
+===============================  ================================================================================
+Plusargs                         Checks
+===============================  ================================================================================
+``+test=workload``               Sustained workload with its figures.
+``+test=groups``                 Streams of stride 1, 2, 16 and 64 lines, each at 990 requests per 1,000 cycles
+                                 or more and spread over the four filter groups within 20% to 30% each. A burst
+                                 of ``ENTRIES`` requests into bank 0 and into bank 3, captured in at most two
+                                 cycles more than that and none retried, or in A1 none but the last two, which
+                                 may find only the kept entries free.
+``+test=latency``                First snoop or memory read at most 16 cycles after capture, for a miss, a
+                                 forwarding snoop, an invalidation and a ReadUnique miss in every bank
+                                 (``latency_cycles_max``). Requesters whose SrcID has bits 6:5 set.
+``+test=order``                  Requests that meet on one line (table below).
+``+test=filter``                 Full sets, victims and parked lookups, and a miss that waits for a way in every
+                                 set of every group (table below).
+``+test=retry``                  Full banks, RetryAck and PCrdGrant per class, credited returns racing new
+                                 requests, and the order of grants in every bank.
+``+test=resets``                 Each reset alone in mid-traffic and across register accesses (table below).
+``+test=registers``              Register map, misaligned and unmapped addresses, read-only writes, errors and
+                                 write-one-to-clear, responses that no entry expects, new node IDs in every flit,
+                                 a credit beyond 15 lost.
+``+test=stalls``                 The completion channel stalled with each bank full in turn: requests held in the
+                                 bank's input buffer behind a refused one and then accepted, and every request
+                                 entry holding an Evict, or in bank 0 a WriteBackFull, whose completion waits.
+``+test=stress +seeds=1,2,18``   Random traffic on three crowded sets and 20 other lines, with random latencies,
+                                 outbound credit stalls, and dirty data that may reach memory before its
+                                 response, for each seed in turn. Each seed after the first starts from a main
+                                 reset, so that its traffic is the same as in a run of its own (``+seed=N`` runs
+                                 one seed).
+``+test=kept``                   The kept entries of one bank, with the same requests on both steppings (table
+                                 below).
+``+test=priority``               Updates and lookups that wait together in one filter group (table below).
+===============================  ================================================================================
+
+In A1 a full bank (``retry``, ``registers``, ``stalls``) holds reads that keep
+their CompAck in entries 0 to 29 and, in the kept entries, two WriteBackFulls
+whose memory side holds back its Comp until the case lets the bank empty.
 
 Directed cases
 --------------
@@ -261,6 +292,11 @@ Bank full of reads, every class retried, credited returns racing    retry       
 new requests, grants by class
 AllowRetry clear without a grant, on a free and on a full bank      retry
 of either class
+Kept entries of one bank: a read refused while only they are        kept        DR-7, DR-21
+free, write-backs and an Evict taking them, their grants going to
+write-backs alone, and a new read refused beside a credited one
+Six and then five updates waiting in one filter group beside        priority    DR-8
+lookups
 Every bank full while one core pair at a time, from 31 down to 0,   retry       DR-7
 waits for a grant of each class; then every core pair waits in
 both classes of every bank
@@ -298,6 +334,46 @@ Bank 0 carries all the waiting misses, so that their replays queue there while
 the reads come from quieter banks and mostly reach the filter first, which is
 the case in which the parked bit decides who takes the way. The 8,192 lines
 are dropped by a main reset at the end, in place of the presence check.
+
+Kept entries and update priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs send the same requests on either stepping and check the outcome that
+each stepping's rules give. ``+test=kept`` works in bank 1, whose entries 0 to
+28 first take reads that keep their CompAck. The entry taken is read from the
+slice tag.
+
+============================================  ================================  ==================================
+Step                                          A0                                A1
+============================================  ================================  ==================================
+Two WriteBackFulls, their memory Comps held   entries 29 and 30                 entries 30 and 31
+A read                                        entry 31                          entry 29
+A read and an Evict                           both retried                      both retried
+The first WriteBackFull's Comp                the Evict granted, then the       the Evict granted, into entry 30;
+                                              read, into entry 29               no grant for the read
+Another Evict                                 retried                           accepted into entry 30
+Entry 0 freed, a new read racing the grant    the Evict granted; the new read   the waiting read granted, into
+                                              retried, then granted             entry 0; the new read retried and
+                                                                                not granted
+The second WriteBackFull's Comp               no grant                          no grant; the new read still waits
+============================================  ================================  ==================================
+
+``+test=priority`` first has six reads of lines in filter group 2, two in
+each of banks 0 to 2, keep their CompAcks. Misses to group 2 then fill every
+bank, and two more reads to each bank are retried and wait for grants. The
+misses take two group accesses each, a lookup and a claim, so their lookups
+wait for some 200 cycles. The six CompAcks are sent while they wait, and each
+update that the group serves frees an entry, which its bank grants at once.
+The run fails if no lookup still waits when the updates are judged, since the
+case was then not reached.
+
+============================================  ================================  ==================================
+Step                                          A0                                A1
+============================================  ================================  ==================================
+Five of the six CompAcks sent                 no update served                  no update served
+The sixth CompAck sent                        no update served within 80        one update served, and no other
+                                              cycles                            within 80 cycles
+============================================  ================================  ==================================
 
 Filter lanes bench
 ------------------
@@ -338,6 +414,9 @@ partitions are RTL in every figure below. The coverage and the bank's mutant
 figures come from the bench of commit 333eef5. The filter's and the slice's
 mutant figures come from sign-off's bench and mutant checks alone, run on the
 RTL and bench of commit 539f470 with the reference model described above.
+The mutant checks of all three levels gave the same figures and survivors
+again once the ``kept`` and ``priority`` runs were added and the three stress
+seeds joined in one run.
 
 =========  =======  ========  ==============  ===============
 Level      Lines    Branches  Mutants caught  Control mutants
@@ -426,7 +505,8 @@ Result lane lost to a lookup of any bank      The group reads its lookup again, 
 Reads granted during the sweep                At the slice's ports no lookup or update can wait while the
 (``read_free``, ``sweeping`` stuck)           filter sweeps, because the banks are reset with it and no
                                               request credit reaches the mesh before the sweep ends. In the
-                                              eleven runs no group held a lookup or an update during a
+                                              eleven runs that the bench had before ``kept`` and
+                                              ``priority``, no group held a lookup or an update during a
                                               sweep. At the filter's lanes a bank may send lookups with its
                                               first credits. The mutant then compares words from macros
                                               that the sweep is writing, and the sweep overwrites the
@@ -595,8 +675,12 @@ Not covered
 
 Filter parity errors and ``ERROR.LOST_UPDATE`` cannot be caused from the
 ports, so the bench only checks that ``PARITY_LOG`` and those bits read zero.
-Scan is not exercised; ``scan_en`` is held low. The A1 stepping is not
-simulated by this bench.
+Scan is not exercised; ``scan_en`` is held low.
+
+The ports do not show which free entries of a bank are kept ones, nor how many
+updates wait in a filter group. In A1 the model therefore checks neither the
+class of a grant nor the order of updates and lookups, and ``+test=kept`` and
+``+test=priority`` check them in their own cases only.
 
 Own checks on the layouts
 -------------------------

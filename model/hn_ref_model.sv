@@ -19,6 +19,12 @@ package hn_ref_model;
   localparam int F_SHARED = 1;
   localparam int F_UNIQUE = 2;
 
+  localparam int STEPPING_A0 = 0;
+  localparam int STEPPING_A1 = 1;
+
+  // A1 keeps the last two request entries for write-backs and Evicts
+  localparam int KEPT_ENTRIES = 2;
+
   // entries that finished this long ago are taken as freed
   localparam longint FREE_GRACE = 2000;
   // grants still in the egress when a RetryAck is judged
@@ -64,6 +70,7 @@ package hn_ref_model;
     longint t_done = 0;
     int snap_live_hi = 0;
     int snap_live_lo = 0;
+    int snap_writebacks_hi = 0;
     int snap_unused = 0;
     int snap_returns = 0;
     int best_room = 0;
@@ -93,6 +100,7 @@ package hn_ref_model;
     longint now = 0;
     int errors = 0;
     int max_messages = 0;
+    int stepping = STEPPING_A0;
 
     logic [6:0] node_id = '0;
     logic [6:0] mem_node_id = '0;
@@ -239,10 +247,11 @@ package hn_ref_model;
 
     // bank occupancy as far as the ports show it
 
-    function void bank_counts(int bank, ref_txn except, output int live_hi, output int live_lo);
+    function void bank_counts(int bank, ref_txn except, output int live_hi, output int live_lo, output int writebacks_hi);
       ref_txn keep[$];
       live_hi = 0;
       live_lo = 0;
+      writebacks_hi = 0;
       for (int i = 0; i < bank_list[bank].size(); i++) begin
         ref_txn t;
         t = bank_list[bank][i];
@@ -252,6 +261,7 @@ package hn_ref_model;
         if (t == except) continue;
         live_hi++;
         if (t.status == ST_ACTIVE) live_lo++;
+        if (t.cls) writebacks_hi++;
       end
       bank_list[bank] = keep;
     endfunction
@@ -262,8 +272,9 @@ package hn_ref_model;
     function void refresh_room(int bank);
       int live_hi = 0;
       int live_lo = 0;
+      int writebacks_hi = 0;
       int room = 0;
-      bank_counts(bank, null, live_hi, live_lo);
+      bank_counts(bank, null, live_hi, live_lo, writebacks_hi);
       room = ENTRIES - live_lo - unused[bank][0] - unused[bank][1];
       foreach (bank_list[bank][i]) begin
         if (bank_list[bank][i].status == ST_PENDING && bank_list[bank][i].best_room < room) bank_list[bank][i].best_room = room;
@@ -285,6 +296,7 @@ package hn_ref_model;
       ref_line l;
       int live_hi = 0;
       int live_lo = 0;
+      int writebacks_hi = 0;
       logic [18:0] key = '0;
 
       if (!(f.opcode inside {OPC_READSHARED, OPC_READUNIQUE, OPC_WRITEBACKFULL, OPC_EVICT})) begin
@@ -309,9 +321,10 @@ package hn_ref_model;
         t.credited = 1;
       end
 
-      bank_counts(t.bank, null, live_hi, live_lo);
+      bank_counts(t.bank, null, live_hi, live_lo, writebacks_hi);
       t.snap_live_hi = live_hi;
       t.snap_live_lo = live_lo;
+      t.snap_writebacks_hi = writebacks_hi;
       t.snap_unused = unused[t.bank][0] + unused[t.bank][1];
       t.snap_returns = returns_total[t.bank];
       t.best_room = ENTRIES - live_lo - t.snap_unused;
@@ -604,6 +617,7 @@ package hn_ref_model;
       end
 
       if (!take_tag(t, tag)) return 0;
+      check_entry(t);
 
       if (t.req.opcode == OPC_WRITEBACKFULL) begin
         t.kind = K_WB;
@@ -990,8 +1004,11 @@ package hn_ref_model;
         for (int p = 0; p < 32; p++) if (waiting[bank][c][p] > 0 && now - waiting_since[bank][c][p] > 2) waiters_now[c]++;
       end
 
-      // grants alternate between classes while both wait
-      if (both_classes_waited[bank] && waiters_now[0] > 0 && waiters_now[1] > 0 && last_grant_class[bank] == cls) begin
+      // Grants alternate between classes while both wait. In A1 a read waits
+      // for a grant only while an entry outside the kept ones is open, which
+      // the ports do not show, so write-backs may be granted several in a row.
+      if (both_classes_waited[bank] && waiters_now[0] > 0 && waiters_now[1] > 0 && last_grant_class[bank] == cls
+          && !(stepping == STEPPING_A1 && cls == 1)) begin
         fail($sformatf("bank %0d granted class %0d twice in a row while both classes waited", bank, cls));
       end
 
@@ -1027,11 +1044,20 @@ package hn_ref_model;
       while (judges.size() > 0 && judges[0].due <= now) begin
         ref_retry_judge j;
         int unused_hi = 0;
+        int usable = 0;
+        string counted;
         j = judges.pop_front();
         unused_hi = grants_total[j.txn.bank] - j.txn.snap_returns;
-        if (j.txn.snap_live_hi + unused_hi < ENTRIES) begin
-          fail($sformatf("RetryAck for %s while bank %0d had at least %0d free entries and at most %0d unused grants",
-                         j.txn.name(), j.txn.bank, ENTRIES - j.txn.snap_live_hi, unused_hi));
+        // in A1 a read may be refused while only the kept entries are free
+        usable = ENTRIES;
+        counted = "";
+        if (stepping == STEPPING_A1 && !j.txn.cls) begin
+          usable = ENTRIES - KEPT_ENTRIES;
+          counted = ", both kept ones counted,";
+        end
+        if (j.txn.snap_live_hi + unused_hi < usable) begin
+          fail($sformatf("RetryAck for %s while bank %0d had at least %0d free entries%s and at most %0d unused grants",
+                         j.txn.name(), j.txn.bank, ENTRIES - j.txn.snap_live_hi, counted, unused_hi));
         end
       end
     endfunction
@@ -1077,6 +1103,36 @@ package hn_ref_model;
       t.tag_valid = 1;
       by_tag[tag] = t;
       return 1;
+    endfunction
+
+    // A bank takes its lowest free entry, but in A1 a write-back or Evict takes
+    // a kept entry first, and a read never does. Every entry that the pick
+    // passed over was in use, by a request captured before this one, and only
+    // write-backs and Evicts can hold kept entries.
+    function void check_entry(ref_txn t);
+      int entry = 0;
+      int passed_over = 0;
+      int kept_first = 0;
+      entry = int'(tag_entry(t.tag));
+      kept_first = ENTRIES - KEPT_ENTRIES;
+      passed_over = entry;
+      if (stepping == STEPPING_A1) begin
+        if (!t.cls && entry >= kept_first) begin
+          fail($sformatf("%s took kept entry %0d", t.name(), entry));
+          return;
+        end
+        if (t.cls) begin
+          int kept_in_use = 0;
+          kept_in_use = entry >= kept_first ? entry - kept_first : KEPT_ENTRIES;
+          passed_over = entry >= kept_first ? kept_in_use : entry + KEPT_ENTRIES;
+          if (t.snap_writebacks_hi < kept_in_use)
+            fail($sformatf("%s took entry %0d while a lower kept entry was free (at most %0d write-backs and Evicts in bank %0d)",
+                           t.name(), entry, t.snap_writebacks_hi, t.bank));
+        end
+      end
+      if (t.snap_live_hi < passed_over)
+        fail($sformatf("%s took entry %0d of bank %0d, which had at most %0d entries in use, so a lower one was free",
+                       t.name(), entry, t.bank, t.snap_live_hi));
     endfunction
 
     function void check_snoop_fields(ref_txn t, snp_flit_t f);

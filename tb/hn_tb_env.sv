@@ -145,6 +145,8 @@ package hn_tb_env;
     int compack_delay = 0;
     int slow_write[logic [37:0]];
     int slow_read[logic [37:0]];
+    bit write_held[logic [37:0]];
+    tb_event held_writes[$];
 
     // link partner
     bit link_reset = 0;
@@ -307,6 +309,8 @@ package hn_tb_env;
       events_pending = 0;
       slow_write.delete();
       slow_read.delete();
+      write_held.delete();
+      held_writes.delete();
       for (int c = 0; c < 32; c++) begin
         cores[c] = new(c);
       end
@@ -727,6 +731,7 @@ package hn_tb_env;
             return;
           end
           s = c.line_state(r.line);
+          r.ack_tag = f.dbid;
           e = new();
           e.kind = EV_DATA_TO_MEMORY;
           e.line = r.line;
@@ -802,6 +807,10 @@ package hn_tb_env;
     endfunction
 
     function void memory_write(tb_event e);
+      if (write_held.exists(e.line)) begin
+        held_writes.push_back(e);
+        return;
+      end
       if (!e.cancelled) begin
         int old = 0;
         old = memory_version.exists(e.line) ? memory_version[e.line] : 0;
@@ -811,6 +820,28 @@ package hn_tb_env;
         memory_version[e.line] = e.version;
       end
       queue_response(response_flit(RSP_COMP, model.mem_node_id, e.tag, RESP_I, 3'b000));
+    endfunction
+
+    // The memory side keeps the writes of a held line, and so its Comps,
+    // until the line is let go. A write-back then keeps its entry.
+    function void hold_writes(logic [37:0] line);
+      write_held[line] = 1;
+    endfunction
+
+    function void release_writes(logic [37:0] line);
+      tb_event keep[$];
+      write_held.delete(line);
+      foreach (held_writes[i]) begin
+        if (held_writes[i].line == line) schedule(held_writes[i], 1);
+        else keep.push_back(held_writes[i]);
+      end
+      held_writes = keep;
+    endfunction
+
+    // a read that keeps its CompAck, or a write-back whose write is held
+    function void release_holder(tb_request r);
+      if (r.opcode == OPC_WRITEBACKFULL) release_writes(r.line);
+      else release_request(r);
     endfunction
 
     function void run_events();
@@ -954,7 +985,7 @@ package hn_tb_env;
 
     // work the bench holds back on purpose is not a hang
     function bit holding();
-      if (hold_watchdog) return 1;
+      if (hold_watchdog || held_writes.size() > 0) return 1;
       for (int p = 0; p < 32; p++) begin
         if (cores[p].held_acks.size() > 0 || cores[p].held_snoop_responses.size() > 0) return 1;
       end

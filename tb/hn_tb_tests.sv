@@ -1,6 +1,7 @@
 module hn_tb_tests
   import hn_pkg::*;
   import hn_ref_flits::*;
+  import hn_ref_model::*;
   import hn_tb_env::*;
 (
   input  logic        clk,
@@ -39,26 +40,41 @@ module hn_tb_tests
   localparam logic [7:0] A_RETRIES = 8'h1C;
   localparam logic [7:0] A_OCCUPANCY = 8'h20;
 
+  localparam longint REGION_START = 38'h10_0000_0000;
+
   string test;
   int seed;
+  int seeds[$];
+  string stepping;
+  bit a1;
   longint run_cycles;
   bit finished;
   longint region;
 
   initial begin
+    string seed_list;
     rst_n = 1'b0;
     mgmt_rst_n = 1'b0;
     finished = 0;
-    region = 38'h10_0000_0000;
+    region = REGION_START;
     test = "workload";
     if ($value$plusargs("test=%s", test)) ;
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) ;
+    // +seeds=1,2,18 runs the stress traffic once for each seed, with a main reset between
+    if ($value$plusargs("seeds=%s", seed_list)) parse_seeds(seed_list, seeds);
+    if (seeds.size() > 0) seed = seeds[0];
+    else seeds.push_back(seed);
+    stepping = "a0";
+    if ($value$plusargs("stepping=%s", stepping)) ;
+    a1 = (stepping == "a1");
     run_cycles = 0;
     if ($value$plusargs("cycles=%d", run_cycles)) ;
     #0.1;
     env.seed(seed);
-    $display("bench: test %s, seed %0d", test, seed);
+    if (a1) env.model.stepping = STEPPING_A1;
+    else if (stepping != "a0") env.fail($sformatf("unknown stepping %s", stepping));
+    $display("bench: test %s, seed %0d, stepping %s", test, seed, stepping);
     power_up();
     case (test)
       "workload": test_workload();
@@ -71,6 +87,8 @@ module hn_tb_tests
       "registers": test_registers();
       "stress": test_stress();
       "stalls": test_stalls();
+      "kept": test_kept();
+      "priority": test_priority();
       default: env.fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
@@ -86,6 +104,17 @@ module hn_tb_tests
     else $display("BENCH FAIL: %0d errors", total);
     $finish;
   endtask
+
+  function automatic void parse_seeds(string text, ref int list[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start) list.push_back(text.substr(start, i - 1).atoi());
+        start = i + 1;
+      end
+    end
+  endfunction
 
   // common tasks
 
@@ -289,7 +318,11 @@ module hn_tb_tests
     wait_idle($sformatf("burst into bank %0d", bank));
     first = requests[0].t_first_capture;
     last = requests[ENTRIES - 1].t_first_capture;
-    foreach (requests[k]) if (requests[k].retries != 0) env.fail($sformatf("burst into bank %0d: request %0d retried with entries free", bank, k));
+    // in A1 the last two reads may find only the kept entries free
+    foreach (requests[k]) begin
+      if (requests[k].retries != 0 && !(a1 && k >= ENTRIES - KEPT_ENTRIES))
+        env.fail($sformatf("burst into bank %0d: request %0d retried with entries free", bank, k));
+    end
     $display("bench: %0d requests into bank %0d captured over %0d cycles", ENTRIES, bank, last - first + 1);
     if (last - first + 1 > ENTRIES + 2) env.fail($sformatf("burst of %0d requests into bank %0d took %0d cycles at the request port", ENTRIES, bank, last - first + 1));
     drain($sformatf("burst into bank %0d", bank));
@@ -1118,17 +1151,41 @@ module hn_tb_tests
 
   // retries and protocol credits
 
+  // Reads that keep their CompAck take every request entry. In A1 they
+  // cannot take the kept entries, which go to write-backs whose memory
+  // writes are held.
   task automatic fill_bank(int bank, int first_core, ref tb_request holders[$]);
-    for (int k = 0; k < ENTRIES; k++) begin
+    logic [37:0] dirty[$];
+    int reads;
+    int writer;
+    reads = a1 ? ENTRIES - KEPT_ENTRIES : ENTRIES;
+    writer = first_core + 15;
+    if (a1) begin
+      for (int k = 0; k < KEPT_ENTRIES; k++) begin
+        dirty.push_back(fresh_line(bank));
+        wait_request(env.issue(writer, OPC_READUNIQUE, dirty[k], 1), "dirty line for a kept entry", 2000);
+      end
+    end
+    for (int k = 0; k < reads; k++) begin
       int core;
       core = first_core + k / 2;
       env.cores[core].hold_acks = 1;
       holders.push_back(env.issue(core, OPC_READSHARED, fresh_line(bank)));
       env.cores[core].hold_acks = 0;
     end
-    foreach (holders[k]) while (!holders[k].got_data) @(posedge clk);
+    foreach (dirty[k]) begin
+      env.hold_writes(dirty[k]);
+      holders.push_back(env.issue(writer, OPC_WRITEBACKFULL, dirty[k]));
+    end
+    foreach (holders[k]) while (!holders[k].got_data && holders[k].phase != RQ_DONE) @(posedge clk);
     cycles(20);
   endtask
+
+  // the core pair's oldest CompAck, or the write-back's memory write
+  function automatic void free_holder(tb_request r);
+    if (r.opcode == OPC_WRITEBACKFULL) env.release_writes(r.line);
+    else env.release_acks(r.core, 1);
+  endfunction
 
   task automatic test_retry();
     tb_request holders[$];
@@ -1182,7 +1239,7 @@ module hn_tb_tests
       int waited;
       race = env.issue(30 + k % 2, OPC_READSHARED, fresh_line(0), 0, 2);
       env.race_request = race;
-      env.release_acks(holders[released].core, 1);
+      free_holder(holders[released]);
       released++;
       waited = 0;
       while (env.race_request != null && waited < 300) begin
@@ -1197,7 +1254,7 @@ module hn_tb_tests
       cycles(60);
     end
     while (released < holders.size()) begin
-      env.release_acks(holders[released].core, 1);
+      free_holder(holders[released]);
       released++;
     end
     wait_idle("retried requests", 40000);
@@ -1223,7 +1280,7 @@ module hn_tb_tests
     end
     foreach (waiting[k]) while (waiting[k].retries == 0 && waiting[k].phase != RQ_DONE) @(posedge clk);
     for (int k = 0; k < holders.size(); k++) begin
-      env.release_acks(holders[k].core, 1);
+      free_holder(holders[k]);
       cycles(30);
     end
     wait_idle("retried write-backs and Evicts", 40000);
@@ -1240,6 +1297,7 @@ module hn_tb_tests
   // banks are emptied, so that the grants go round in order and alternate.
   task automatic grant_rounds();
     tb_request holders[4][$];
+    tb_request kept[$];
     tb_request filled[$];
     tb_request waiters[$];
     logic [37:0] clean[2][4][32];
@@ -1254,10 +1312,14 @@ module hn_tb_tests
       end
     end
     wait_idle("grant order set-up");
+    // the write-backs in kept entries stay there until the banks are emptied
     for (int bank = 0; bank < 4; bank++) begin
       filled.delete();
       fill_bank(bank, 0, filled);
-      holders[bank] = filled;
+      foreach (filled[k]) begin
+        if (filled[k].opcode == OPC_WRITEBACKFULL) kept.push_back(filled[k]);
+        else holders[bank].push_back(filled[k]);
+      end
     end
     filler = 0;
 
@@ -1308,6 +1370,7 @@ module hn_tb_tests
     end
     foreach (waiters[k]) wait_retried(waiters[k], "request to a full bank");
     for (int bank = 0; bank < 4; bank++) foreach (holders[bank][k]) env.release_request(holders[bank][k]);
+    foreach (kept[k]) env.release_holder(kept[k]);
     // new requests meet the grants of the entries that free
     for (int k = 0; k < 16; k++) void'(env.issue(k, OPC_READSHARED, fresh_line(k % 4)));
     wait_idle("grant rounds", 40000);
@@ -1341,6 +1404,201 @@ module hn_tb_tests
         finish_run();
       end
     end
+  endtask
+
+  // kept entries
+
+  function automatic tb_request hold_read(int core, logic [37:0] line, int where = 0);
+    tb_request r;
+    env.cores[core].hold_acks = 1;
+    r = env.issue(core, OPC_READSHARED, line, 0, where);
+    env.cores[core].hold_acks = 0;
+    return r;
+  endfunction
+
+  // the entry named by the slice tag of a read's CompData or a CompDBIDResp
+  function automatic void expect_entry(tb_request r, int entry, string what);
+    if (int'(tag_entry(r.ack_tag)) != entry)
+      env.fail($sformatf("%s took entry %0d of bank %0d, expected %0d in %s", what, tag_entry(r.ack_tag), bank_of(r.line), entry, stepping));
+  endfunction
+
+  // One bank is filled to its last entry and taken through the cases of the
+  // kept entries with the same requests in both steppings. In A0 every class
+  // takes the lowest free entry. In A1 write-backs and Evicts take entries 30
+  // and 31 first, reads never do, a read is refused while only those are
+  // free, and their grants go to write-backs alone.
+  task automatic test_kept();
+    localparam int BANK = 1;
+    logic [37:0] dirty[2];
+    logic [37:0] clean[2];
+    tb_request holders[$];
+    tb_request writes[2];
+    tb_request last_read;
+    tb_request read;
+    tb_request evict;
+    tb_request late_evict;
+    tb_request racer;
+    longint grants;
+    int waited;
+
+    for (int k = 0; k < 2; k++) begin
+      dirty[k] = fresh_line(BANK);
+      clean[k] = fresh_line(BANK);
+      void'(env.issue(20 + k, OPC_READUNIQUE, dirty[k], 1));
+      void'(env.issue(22 + 2 * k, OPC_READSHARED, clean[k]));
+    end
+    wait_idle("kept entry set-up");
+    cycles(40);
+
+    // reads in entries 0 to 28, then two write-backs that keep their entries
+    for (int k = 0; k < ENTRIES - 3; k++) holders.push_back(hold_read(k / 2, fresh_line(BANK)));
+    foreach (holders[k]) wait_data(holders[k], "read into a free entry");
+    for (int k = 0; k < 2; k++) begin
+      env.hold_writes(dirty[k]);
+      writes[k] = env.issue(20 + k, OPC_WRITEBACKFULL, dirty[k]);
+      wait_request(writes[k], "WriteBackFull with a free entry", 300);
+      expect_entry(writes[k], a1 ? ENTRIES - 2 + k : ENTRIES - 3 + k, "WriteBackFull");
+    end
+
+    // the last free entry is 31 in A0 and 29 in A1
+    last_read = hold_read(14, fresh_line(BANK));
+    wait_data(last_read, "read into the last free entry");
+    expect_entry(last_read, a1 ? ENTRIES - 3 : ENTRIES - 1, "read into the last free entry");
+
+    // the bank is full, so a read and an Evict wait for grants
+    read = hold_read(23, fresh_line(BANK));
+    evict = env.issue(24, OPC_EVICT, clean[1]);
+    wait_retried(read, "read to a full bank");
+    wait_retried(evict, "Evict to a full bank");
+
+    // The first write-back's entry frees. A0 grants the Evict first, since
+    // the alternation starts with write-backs after reset, and then the read.
+    // In A1 the entry is a kept one, which only the Evict may use, so the
+    // read gets no grant.
+    grants = env.model.grants_seen;
+    env.release_writes(dirty[0]);
+    wait_request(evict, "credited Evict", 300);
+    cycles(100);
+    if (a1) begin
+      if (read.got_data || read.phase != RQ_RETRY_WAIT) env.fail("A1: a read was granted a kept entry freed by a write-back");
+      if (env.model.grants_seen - grants != 1) env.fail($sformatf("A1: %0d grants for one freed kept entry", env.model.grants_seen - grants));
+    end else begin
+      if (!read.got_data) env.fail("A0: a read waited while an entry was free");
+      else expect_entry(read, ENTRIES - 3, "credited read");
+    end
+
+    // An Evict finds the bank full in A0 and takes the free kept entry in A1.
+    late_evict = env.issue(22, OPC_EVICT, clean[0]);
+    if (a1) begin
+      wait_request(late_evict, "Evict with a kept entry free", 300);
+      if (late_evict.retries != 0) env.fail("A1: an Evict was refused while a kept entry was free");
+    end else begin
+      wait_retried(late_evict, "Evict to a full bank");
+    end
+
+    // Entry 0 frees while a request waits for its grant, and a new read races
+    // the credited return. In A0 the Evict has the grant and the new read is
+    // refused for want of an entry. In A1 the waiting read has it, and the
+    // new read is refused although entry 0 and a kept entry are free, because
+    // the credited read cannot take the kept one.
+    racer = env.issue(25, OPC_READSHARED, fresh_line(BANK), 0, 2);
+    env.race_request = racer;
+    env.release_request(holders[0]);
+    for (waited = 0; env.race_request != null && waited < 300; waited++) @(posedge clk);
+    if (env.race_request != null) begin
+      env.fail($sformatf("%s: no grant after an entry freed in a full bank", stepping));
+      env.race_request = null;
+      env.req_queue.push_back(racer);
+    end
+    wait_retried(racer, "read racing a credited return");
+    if (a1) begin
+      wait_data(read, "credited read");
+      expect_entry(read, 0, "credited read");
+      cycles(100);
+      if (racer.phase != RQ_RETRY_WAIT) env.fail("A1: a read was granted while only a kept entry was free");
+    end else begin
+      wait_request(late_evict, "credited Evict", 300);
+      wait_request(racer, "read granted after a credited Evict", 300);
+    end
+
+    // the other write-back frees the last kept entry, which no read may take
+    grants = env.model.grants_seen;
+    env.release_writes(dirty[1]);
+    cycles(100);
+    if (env.model.grants_seen != grants) env.fail($sformatf("%s: %0d grants for a freed entry with no write-back waiting", stepping, env.model.grants_seen - grants));
+    if (a1 && racer.phase != RQ_RETRY_WAIT) env.fail("A1: a read was granted while only the kept entries were free");
+
+    for (int k = 1; k < holders.size(); k++) env.release_request(holders[k]);
+    env.release_request(last_read);
+    env.release_request(read);
+    wait_request(racer, "read refused beside a credited return", 2000);
+    wait_idle("kept entries");
+    drain("kept entries");
+    check_counters();
+  endtask
+
+  // Update priority. Six reads of lines in one filter group keep their
+  // CompAcks while every bank fills with misses to that group, whose lookups
+  // and claims then keep the group busy for about two cycles each. Two more
+  // reads to each bank are refused and wait for grants. The six updates are
+  // let go while the lookups still wait, five first and then the sixth. Each
+  // update that the group serves frees an entry, which its bank grants at
+  // once. A0 serves no update while a lookup waits. A1 serves one when the
+  // sixth arrives and none after it, since five are left.
+  task automatic test_priority();
+    localparam int GROUP = 2;
+    tb_request owners[$];
+    tb_request flood[$];
+    tb_request waiters[$];
+    int per_bank[4];
+    longint grants;
+    int served;
+    int expected;
+    int pending;
+
+    for (int k = 0; k < 6; k++) owners.push_back(hold_read(k, env.line_in_set(GROUP, 8 + k, 28'h0C0_0000 + k, k / 2)));
+    foreach (owners[k]) wait_data(owners[k], "read whose update will wait");
+
+    // misses to the group fill every bank, a bank at a time in turn
+    foreach (per_bank[bank]) per_bank[bank] = (a1 ? ENTRIES - KEPT_ENTRIES : ENTRIES) - (bank < 3 ? 2 : 0);
+    for (int k = 0; k < ENTRIES; k++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (k < per_bank[bank]) flood.push_back(hold_read(6 + flood.size() % 26, env.line_in_set(GROUP, (flood.size() * 37 + 100) % 256, 28'h0D0_0000 + flood.size(), bank)));
+      end
+    end
+    // a credited read keeps its entry, so that it frees none for the next grant
+    for (int k = 0; k < 8; k++) waiters.push_back(hold_read(24 + k, env.line_in_set((GROUP + 2) % 4, 200 + k, 28'h0E0_0000 + k, k % 4)));
+    grants = env.model.grants_seen;
+
+    // five updates join the lookups that wait
+    while (flood[23].phase == RQ_QUEUED) @(posedge clk);
+    for (int k = 0; k < 5; k++) env.release_request(owners[k]);
+    foreach (waiters[k]) wait_retried(waiters[k], "read to a bank full of misses");
+    if (env.model.grants_seen != grants) env.fail($sformatf("%s: %0d updates served while five waited beside lookups", stepping, env.model.grants_seen - grants));
+
+    // the sixth
+    grants = env.model.grants_seen;
+    env.release_request(owners[5]);
+    cycles(80);
+    served = int'(env.model.grants_seen - grants);
+    pending = 0;
+    foreach (flood[k]) if (flood[k].t_started == 0) pending++;
+    expected = a1 ? 1 : 0;
+    $display("bench: %0d updates served after the sixth, with %0d lookups still waiting", served, pending);
+    if (pending == 0) env.fail("the lookups of the group ran out before the updates were judged, so the case was not reached");
+    if (served != expected) env.fail($sformatf("%s: %0d updates served while six and then five waited beside lookups, expected %0d", stepping, served, expected));
+
+    foreach (flood[k]) begin
+      wait_data(flood[k], "miss to the busy group");
+      env.release_request(flood[k]);
+    end
+    foreach (waiters[k]) begin
+      wait_data(waiters[k], "credited read");
+      env.release_request(waiters[k]);
+    end
+    wait_idle("update priority", 40000);
+    drain("update priority");
+    check_counters();
   endtask
 
   // resets
@@ -1568,6 +1826,7 @@ module hn_tb_tests
     tb_request filled[$];
     rsp_flit_t stray;
     logic [4:0] opcodes[3];
+    logic [4:0] opcode;
     opcodes = '{RSP_SNPRESP, RSP_COMP, RSP_SNPRESPFWDED};
     for (int bank = 0; bank < 4; bank++) begin
       filled.delete();
@@ -1577,7 +1836,10 @@ module hn_tb_tests
     for (int bank = 0; bank < 4; bank++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (bank != 0 && entry % 8 != 2 * bank + 1) continue;
-        stray = env.response_flit(opcodes[(entry + bank) % 3], 7'(entry), make_tag(2'(bank), 1'b0, 6'(entry)), 3'(entry % 8), 3'b000);
+        opcode = opcodes[(entry + bank) % 3];
+        // a write-back in a kept entry waits for a Comp, so it is sent a CompAck
+        if (a1 && entry >= ENTRIES - KEPT_ENTRIES && opcode == RSP_COMP) opcode = RSP_COMPACK;
+        stray = env.response_flit(opcode, 7'(entry), make_tag(2'(bank), 1'b0, 6'(entry)), 3'(entry % 8), 3'b000);
         env.raw_response = stray;
         env.raw_response_valid = 1;
         cycles(12);
@@ -1593,7 +1855,7 @@ module hn_tb_tests
     cycles(12);
     u_regs.read_check(A_ERROR);
     u_regs.write(A_ERROR, 32'h0000_0004);
-    foreach (holders[k]) env.release_request(holders[k]);
+    foreach (holders[k]) env.release_holder(holders[k]);
     wait_idle("reads that were sent stray responses");
     u_regs.read_check(A_ERROR);
   endtask
@@ -1642,11 +1904,11 @@ module hn_tb_tests
         r.trace = k % 2;
       end
       wait_backed_up("requests behind a refused one");
-      for (int k = 0; k < 4; k++) env.release_request(holders[k]);
+      for (int k = 0; k < 4; k++) env.release_holder(holders[k]);
       cycles(400);
       // the waiting grants then meet entries that free and new requests
       env.out_limit[2] = LINK_CREDIT_MAX;
-      for (int k = 4; k < ENTRIES; k++) env.release_request(holders[k]);
+      for (int k = 4; k < holders.size(); k++) env.release_holder(holders[k]);
       for (int k = 0; k < 8; k++) void'(env.issue(16 + k, OPC_READSHARED, fresh_line(bank)));
       wait_idle("requests behind a stalled completion channel", 40000);
       drain("requests behind a stalled completion channel");
@@ -1676,11 +1938,35 @@ module hn_tb_tests
     check_counters();
   endtask
 
-  // random traffic on a few crowded sets
+  // random traffic on a few crowded sets, from a main reset for each seed
+  // after the first, so that each seed runs as it would alone
 
   task automatic test_stress();
+    foreach (seeds[i]) begin
+      if (i > 0) begin
+        longint released;
+        main_reset(20, 0);
+        released = env.cycle;
+        wait_link_up(released);
+        cycles(20);
+        region = REGION_START;
+        seed = seeds[i];
+        env.seed(seed);
+        $display("bench: stress seed %0d", seed);
+      end
+      stress_traffic();
+    end
+  endtask
+
+  task automatic stress_traffic();
     longint length;
+    longint grants;
+    longint victims;
+    longint lone_holders;
     length = (run_cycles > 0) ? run_cycles : 6000;
+    grants = env.model.grants_seen;
+    victims = env.model.victims_seen;
+    lone_holders = env.model.evicting_hits;
     env.shared_pool.delete();
     for (int s = 0; s < 3; s++) begin
       for (int k = 0; k < 11; k++) env.shared_pool.push_back(env.line_in_set(s, 200 + seed + s * 9, 28'h0B0_0000 + k * 13 + s, (k + s) % 4));
@@ -1717,7 +2003,7 @@ module hn_tb_tests
     env.data_latency = 3;
     env.compack_delay = 1;
     $display("bench: stress run drew %0d RetryAcks, %0d grants, %0d evictions and %0d forwarding snoops to a lone shared holder",
-             env.model.retry_acks, env.model.grants_seen, env.model.victims_seen, env.model.evicting_hits);
+             env.model.retry_acks, env.model.grants_seen - grants, env.model.victims_seen - victims, env.model.evicting_hits - lone_holders);
     drain("stress");
     check_counters();
   endtask
