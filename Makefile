@@ -359,8 +359,9 @@ hn_slice-bumps: $(hn_slice_RESULTS)/2_floorplan.odb flow/hn_slice/bump_sources.p
 	python3 flow/hn_slice/bump_sources.py $(hn_slice_WORK)/reports/asap7/hn_slice/base/bumps.txt signoff/hn_slice.bumps.toml
 .PHONY: hn_slice-bumps
 
-# the whole sign-off of the routed top, after the partitions' own
-hn_slice-signoff: $(hn_slice_RESULTS)/6_final.gds
+# the whole sign-off of the routed top, after the partitions' own. Sign-off
+# reads the partitions' typical views too, which the layout does not.
+hn_slice-signoff: $(hn_slice_RESULTS)/6_final.gds $(foreach level,hn_bank hn_filter,$(BUILD)/views/$(level)/$(level)_typical.lib)
 	signoff run signoff/hn_slice.toml -j $(THREADS) $(SIGNOFF_RECORD)
 
 .PHONY: hn_slice-cts hn_slice-grt hn_slice-route hn_slice-final hn_slice-gds hn_slice-routed-image hn_slice-signoff
@@ -395,6 +396,7 @@ include tb/checks.mk
 include tests/ci.mk
 include eco/eco.mk
 include tests/proofs.mk
+include flow/handoff.mk
 
 .PHONY: clean
 clean:
