@@ -19,6 +19,12 @@ link_design
 
 read_sdc $sdc
 
+# gates that the patch places by hand on its late inputs
+set last [get_cells -quiet u_last_*]
+if {[llength $last]} {
+  set_dont_touch $last
+}
+
 synthesize -goal speed
 report_cell_usage -flat
 report_checks -path_count 5

@@ -31,7 +31,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -stages $out/stages
+# A later stepping is built like the frozen one, so that its unchanged
+# logic keeps the same form and the two can be proved equal.
+if {[info exists ::env(SYNTH_LIKE)]} {
+  synthesize -stages $out/stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out/stages
+}
+report_choices > $out/choices.txt
 
 # reports
 report_results > $out/results.txt

@@ -15,7 +15,9 @@ PNR_RUN = $(PNR_EXE) -exit -no_init
 
 # equivalence of the netlist $(2) of level $(1) with its RTL $(3), scan_en
 # held low and the scan outputs off both, in the real folder $(4): the
-# checker refuses paths through links and inputs in its own folder.
+# checker refuses paths through links and inputs in its own folder. $(7)
+# names a reset, for a netlist whose registers the checker cannot pair
+# with the RTL's from power-up alone.
 define run_eqcheck
 	rm -rf $(4) && mkdir -p $(4)/ref $(4)/net
 	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(5),--lib $(lib)) --remove-port scan_out \
@@ -33,6 +35,7 @@ define run_eqcheck
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
+	  $(if $(7),echo "reset: {$(7): 0}"; echo "reset_cycles: 3";) \
 	  echo "hints: ['ref/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1500"; \
