@@ -378,7 +378,8 @@ hn_slice-early: $(hn_slice_RESULTS)/3_place.odb
 	signoff run signoff/hn_slice.toml -j $(THREADS) --early $(hn_slice_RESULTS)/3_place.def --out $(BUILD)/signoff/early-hn_slice
 
 # the whole sign-off from a clean checkout: every level to GDS and through
-# the command, partitions first, then the own checks and simulations. It
+# the command, partitions first, then the own checks and simulations, then
+# the A1 layouts and the XOR of their base layers with A0's. It
 # goes on after a failure and fails at the end. Each level's main figures are
 # written to runs/signoff.csv, to be committed; SIGNOFF_RECORD= judges them
 # against the file instead.
@@ -386,7 +387,8 @@ SIGNOFF_RECORD ?= --record
 .PHONY: signoff
 signoff:
 	status=0; \
-	for target in hn_bank-signoff hn_filter-signoff hn_slice-signoff own-checks own-sims; do \
+	for target in hn_bank-signoff hn_filter-signoff hn_slice-signoff own-checks own-sims \
+	  hn_bank-a1-signoff hn_filter-a1-signoff hn_slice-a1-signoff xor; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -1,4 +1,4 @@
-# A1 stepping: a copy of the sources with both changes, synthesized as A0
+# A1 stepping: a copy of the sources with both changes, synthesized like A0
 A1_PATCHES := eco/bank_reserved_entries.patch eco/filter_update_priority.patch
 A1 := $(BUILD)/a1
 
@@ -22,14 +22,114 @@ a1-rtl: $(A1)/rtl.sums
 a1_sources = $(patsubst rtl/%,$(A1)/rtl/%,$($(1)_SOURCES))
 
 define a1_synth_level
-$(A1)/$(1)/synth.hash: $(A1_RTL) designs/$(1).json constraints/$(1)/func.sdc tools/synth.tcl tools/synthesis.mk
+$(A1)/$(1)/synth.hash: $(A1_RTL) $(BUILD)/$(1)/synth/$(1).v designs/$(1).json constraints/$(1)/func.sdc tools/synth.tcl tools/synthesis.mk
 $(A1)/$(1)/synth.hash: private HASH_WORDS = $$(SLOW_LIBS) $$($(1)_MACRO_LIBS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE)
 $(A1)/$(1)/synth/$(1).v: $(A1)/$(1)/synth.hash
 	rm -rf $(A1)/$(1)/synth && mkdir -p $(A1)/$(1)/synth
-	$$(call run_synthesis,$(1),$(A1)/$(1)/synth,$$(call a1_sources,$(1)),$$($(1)_BLACKBOXES),$$($(1)_MACRO_LIBS))
+	$$(call run_synthesis,$(1),$(A1)/$(1)/synth,$$(call a1_sources,$(1)),$$($(1)_BLACKBOXES),$$($(1)_MACRO_LIBS),$(BUILD)/$(1)/synth/choices.txt)
 .PHONY: a1-$(1)-synth
 a1-$(1)-synth: $(A1)/$(1)/synth/$(1).v
 a1-synth: a1-$(1)-synth
 endef
 $(foreach level,hn_bank hn_filter,$(eval $(call a1_synth_level,$(level))))
 .PHONY: a1-synth
+
+# A1 layouts: each change is a patch on the routed A0 database of its level,
+# mapped onto the spare kit, then the ordinary finish of a FLOW_VARIANT a1
+PATCH_CELLS := $(foreach cell,NAND2x1 NOR2x1 INVx2 AOI22x1 XOR2x2 BUFx2,$(cell)_ASAP7_75t_R)
+PATCH_SOURCES := rtl/hn_pkg.sv
+# the polarity in which each filter group holds the nets that its patch reads
+u_group0_PATCH := WANT_LOW=11
+u_group1_PATCH := WANT_LOW=4
+u_group2_PATCH := WANT_LOW=10
+u_group3_PATCH := WANT_LOW=11
+
+$(A1)/patch/kept.v: $(PATCH_SOURCES) eco/bank_reserved_entries_delta.sv eco/bank_reserved_entries.sdc tools/patch_synth.tcl tools/synthesis.mk
+	mkdir -p $(@D)
+	$(call run_patch_synthesis,bank_reserved_entries_eco,$(PATCH_SOURCES) eco/bank_reserved_entries_delta.sv,$@,eco/bank_reserved_entries.sdc)
+
+$(A1)/patch/u_group%.v: $(PATCH_SOURCES) eco/filter_update_priority_delta.sv eco/filter_update_priority.sdc tools/patch_synth.tcl tools/synthesis.mk eco/eco.mk
+	mkdir -p $(@D)
+	$(call run_patch_synthesis,filter_update_priority_eco,$(PATCH_SOURCES) eco/filter_update_priority_delta.sv,$@,eco/filter_update_priority.sdc,$(u_group$*_PATCH))
+
+hn_bank_PATCH_NETLISTS := $(A1)/patch/kept.v
+hn_filter_PATCH_NETLISTS := $(foreach group,0 1 2 3,$(A1)/patch/u_group$(group).v)
+hn_bank_PATCH_SCRIPT := eco/bank_reserved_entries.tcl
+hn_filter_PATCH_SCRIPT := eco/filter_update_priority.tcl
+
+define a1_level
+$(1)_A1_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/a1
+$(BUILD)/$(1)/a1_patch.hash: $$($(1)_RESULTS)/5_route.odb $$($(1)_PATCH_NETLISTS) $$($(1)_PATCH_SCRIPT) eco/patch.tcl
+$$($(1)_A1_RESULTS)/5_route.odb: $(BUILD)/$(1)/a1_patch.hash
+	mkdir -p $$(@D)
+	$$(call ORFS_FINISH,$(1),$$($(1)_WORK)) FLOW_VARIANT=a1 run RUN_LOG_NAME_STEM=5_4_patch \
+	  RUN_SCRIPT=$(PROJECT_DIR)/$$($(1)_PATCH_SCRIPT) PATCH_DIR=$(PROJECT_DIR)/$(A1)/patch \
+	  PATCH_ROUTE_ARGS="-droute_end_iter 64 -verbose 1 -output_drc $$($(1)_WORK)/reports/asap7/$(1)/a1/5_route_drc.rpt" \
+	  > $(BUILD)/$(1)/a1_patch.log 2>&1 || { tail -30 $(BUILD)/$(1)/a1_patch.log; exit 1; }
+	grep '^patch:' $(BUILD)/$(1)/a1_patch.log
+	test -f $$@
+
+$$($(1)_A1_RESULTS)/6_final.def: $$($(1)_A1_RESULTS)/5_route.odb
+	$$(call ORFS_FINISH,$(1),$$($(1)_WORK)) FLOW_VARIANT=a1 do-finish
+
+$$($(1)_A1_RESULTS)/6_final.gds: $$($(1)_A1_RESULTS)/6_final.def
+	$$(call ORFS_FINISH,$(1),$$($(1)_WORK)) FLOW_VARIANT=a1 do-gds
+
+.PHONY: $(1)-a1
+$(1)-a1: $$($(1)_A1_RESULTS)/6_final.gds
+a1: $(1)-a1
+endef
+$(foreach level,hn_bank hn_filter,$(eval $(call a1_level,$(level))))
+.PHONY: a1
+
+# The A1 layouts' netlists proved equal to the A1 sources, scan_en held low.
+# The A1 registers stand on spare flip-flops under other names, which the
+# checker pairs only from a state after reset.
+define a1_equivalence
+$(BUILD)/$(1)/a1_netlist.v: $$($(1)_A1_RESULTS)/6_final.def flow/write_netlist.tcl
+	ODB=$$($(1)_A1_RESULTS)/6_final.odb NETLIST=$$@ SCAN_OUT_REMOVED=1 $$(PNR_RUN) flow/write_netlist.tcl > $$(@:.v=.log) 2>&1 || { tail -5 $$(@:.v=.log); exit 1; }
+
+.PHONY: $(1)-a1-eqcheck
+$(1)-a1-eqcheck: $(BUILD)/$(1)/a1_netlist.v $(A1)/$(1)/synth/$(1).v
+	$$(call run_eqcheck,$(1),$$<,$$(call a1_sources,$(1)),$$(REAL_BUILD)/$(1)/a1_eqcheck,$$($(1)_MACRO_LIBS),$(A1)/$(1)/synth/stages,rst_n)
+a1-eqcheck: $(1)-a1-eqcheck
+endef
+$(foreach level,hn_bank hn_filter,$(eval $(call a1_equivalence,$(level))))
+.PHONY: a1-eqcheck
+
+# the whole sign-off of each A1 layout, against the same limits as A0
+define a1_signoff
+.PHONY: $(1)-a1-signoff
+$(1)-a1-signoff: $$($(1)_A1_RESULTS)/6_final.gds $(A1)/$(1)/synth/$(1).v
+	signoff run signoff/$(1).toml -D stepping=a1 -j $$(THREADS) $$(SIGNOFF_RECORD)
+endef
+$(foreach level,hn_bank hn_filter,$(eval $(call a1_signoff,$(level))))
+
+# the A1 partitions' views, as A0's are written
+define a1_view_corner
+$(BUILD)/views-a1/$(1)/$(1)_$(2).lib: $$($(1)_A1_RESULTS)/6_final.def constraints/$(1)/func.sdc flow/views/partition_views.tcl
+	mkdir -p $$(@D)
+	LEVEL=$(1) VIEW_CORNER=$(2) VIEW_DIR=$$(@D) ODB=$$($(1)_A1_RESULTS)/6_final.odb LEVEL_SDC=constraints/$(1)/func.sdc SCAN_EN_FREE=1 \
+	  VIEW_SPEF=$$($(1)_A1_RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$(VIEW_LIBS_$(2)) $$($(1)_MACRO_LIBS)" \
+	  $(if $(filter slow,$(2)),VIEW_LEF=$$(@D)/$(1).lef) \
+	  $$(PNR_RUN) flow/views/partition_views.tcl > $$(@D)/$(2).log 2>&1 || { tail -20 $$(@D)/$(2).log; exit 1; }
+endef
+$(foreach level,hn_bank hn_filter,$(foreach corner,$(VIEW_CORNERS),$(eval $(call a1_view_corner,$(level),$(corner)))))
+A1_VIEWS := $(foreach level,hn_bank hn_filter,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views-a1/$(level)/$(level)_$(corner).lib))
+
+# The A1 top is the A0 top's layout with the A1 partitions merged into its
+# GDS: the top has no change of its own.
+hn_slice_A1_RESULTS := $(hn_slice_WORK)/results/asap7/hn_slice/a1
+$(hn_slice_A1_RESULTS)/6_final.def: $(hn_slice_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	for file in 6_final.def 6_final.odb 6_final.v 6_final.spef 6_final.sdc; do cp $(hn_slice_RESULTS)/$$file $(@D)/$$file; done
+
+$(hn_slice_A1_RESULTS)/6_final.gds: $(hn_slice_A1_RESULTS)/6_final.def $(foreach level,hn_bank hn_filter,$($(level)_A1_RESULTS)/6_final.gds)
+	mkdir -p $(hn_slice_WORK)/logs/asap7/hn_slice/a1
+	$(ORFS_TOP_FINISH) FLOW_VARIANT=a1 ADDITIONAL_GDS="$(foreach level,hn_bank hn_filter,$($(level)_A1_RESULTS)/6_final.gds)" do-gds
+
+.PHONY: hn_slice-a1 hn_slice-a1-signoff
+hn_slice-a1: $(hn_slice_A1_RESULTS)/6_final.gds $(A1_VIEWS)
+a1: hn_slice-a1
+hn_slice-a1-signoff: hn_slice-a1
+	signoff run signoff/hn_slice.toml -D stepping=a1 -D views=a1 -j $(THREADS) $(SIGNOFF_RECORD)

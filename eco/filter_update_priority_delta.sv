@@ -6,17 +6,23 @@ module filter_update_priority_delta
 (
   // registers
   input  logic [BANKS-1:0][1:0] update_count,
+  input  logic [2:0]            ack_count,
+  input  logic                  read_valid,
+  input  logic                  read_update,
+  input  logic                  write_update,
 
   // A0 nets
-  input  logic                  ack_room,
-  input  logic                  update_want_any,
+  input  logic [BANKS-1:0]      update_want,
   input  logic [BANKS-1:0]      lookup_want,
 
   // replacements
   output logic [BANKS-1:0]      lookup_want_a1
 );
 
+  localparam logic [2:0] OUT_DEPTH = 3'd4;
+
   logic [3:0] update_waiting;
+  logic ack_room;
   logic update_ahead;
 
   always_comb begin
@@ -26,42 +32,45 @@ module filter_update_priority_delta
     end
   end
 
-  assign update_ahead = update_waiting >= 4'd6 && ack_room && update_want_any;
+  // the A0 room check of the acknowledge queue, formed again from its
+  // registers, since the A0 net comes late
+  assign ack_room = ack_count + 3'(read_valid && read_update) + 3'(write_update) < OUT_DEPTH;
+
+  assign update_ahead = update_waiting >= 4'd6 && ack_room && |update_want;
   assign lookup_want_a1 = lookup_want & {BANKS{!update_ahead}};
 
 endmodule
 
 // The same, with its ports in the polarity in which the routed A0 group holds
-// each net. A set bit of a _LOW parameter marks a net held only as its
-// complement.
+// each net. Registers are read at their flip-flops' QN pins, the update wants
+// are held as complements, and a set bit of WANT_LOW marks a lookup want
+// held as its complement.
 module filter_update_priority_eco
   import hn_pkg::*;
 #(
-  parameter logic             COUNT_HIGH_LOW = 1'b0,
-  parameter logic             ACK_ROOM_LOW = 1'b0,
-  parameter logic             WANT_ANY_LOW = 1'b0,
   parameter logic [BANKS-1:0] WANT_LOW = '0
 ) (
-  input  logic [BANKS-1:0][1:0] update_count,
-  input  logic                  ack_room,
-  input  logic                  update_want_any,
+  input  logic [BANKS-1:0][1:0] update_count_n,
+  input  logic [2:0]            ack_count_n,
+  input  logic                  read_valid_n,
+  input  logic                  read_update_n,
+  input  logic                  write_update_n,
+  input  logic [BANKS-1:0]      update_want_n,
   input  logic [BANKS-1:0]      lookup_want,
   output logic [BANKS-1:0]      lookup_want_a1
 );
 
-  logic [BANKS-1:0][1:0] count;
   logic [BANKS-1:0] want_a1;
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_count
-    assign count[bank] = {update_count[bank][1] ^ COUNT_HIGH_LOW, update_count[bank][0]};
-  end
-
   filter_update_priority_delta u_delta (
-    .update_count    (count),
-    .ack_room        (ack_room ^ ACK_ROOM_LOW),
-    .update_want_any (update_want_any ^ WANT_ANY_LOW),
-    .lookup_want     (lookup_want ^ WANT_LOW),
-    .lookup_want_a1  (want_a1)
+    .update_count   (~update_count_n),
+    .ack_count      (~ack_count_n),
+    .read_valid     (!read_valid_n),
+    .read_update    (!read_update_n),
+    .write_update   (!write_update_n),
+    .update_want    (~update_want_n),
+    .lookup_want    (lookup_want ^ WANT_LOW),
+    .lookup_want_a1 (want_a1)
   );
 
   assign lookup_want_a1 = want_a1 ^ WANT_LOW;

@@ -96,7 +96,7 @@ $(foreach stepping,a0 a1,$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff
 
 # the A1 changes as patches to the frozen sources, and the scripts that
 # apply them to the routed databases
-HANDOFF_ECO_FILES = $(A1_PATCHES) $(wildcard eco/*.tcl)
+HANDOFF_ECO_FILES = $(A1_PATCHES) $(wildcard eco/*.tcl eco/*.sv eco/*.sdc)
 .PHONY: handoff-a1-eco
 handoff-a1-eco:
 	rm -rf $(HANDOFF)/a1/eco && mkdir -p $(HANDOFF)/a1/eco

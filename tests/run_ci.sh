@@ -45,6 +45,10 @@ for level in $levels; do
   checks+=("signoff-$level")
 done
 
+# the testbench on the A1 sources
+run a1-bench make --no-print-directory ci-a1-bench &
+checks+=(a1-bench)
+
 # the bank through global placement, its netlist proved equal to the RTL
 run flow-bank make --no-print-directory ci-flow
 checks+=(flow-bank)
