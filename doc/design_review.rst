@@ -218,9 +218,9 @@ Cases of the second review
      - serious
      - Grant counts per class in A0; in A1 a request is accepted only if
        every unused grant still has an entry its class may use.
-     - ``retry`` in A0; the same run on the A1 variant, which is planned and
-       not built yet
-     - passes in A0, and the A1 variant is not built
+     - ``retry`` on both steppings; ``kept`` on A1: a new read racing a
+       credited return is refused while only kept entries are free
+     - passes on A0 and A1 sources
    * - DR-22
      - Group selection by address bits 15 and 14 puts a sequential stream in
        one group at a third of the rate.

@@ -248,7 +248,9 @@ A0 holds the per-class grant counts that the first change needs. The per-group
 update occupancy count is read only by assertions, so synthesis removes its
 flip-flops and the A0 layouts have none. The arbiter therefore sums the four
 update queues' own counts, which equal the occupancy count in every cycle.
-Neither change adds a flip-flop, so each reaches only spare gates.
+The kept entries add two registers to each bank, which flag whether no or one
+write-back grant is unused. They sit on spare flip-flops, which are on the
+clock tree and in the scan chains from A0 on.
 
 Kept entries
 ~~~~~~~~~~~~
@@ -267,6 +269,11 @@ same number by two, or by one when no request is accepted in the same cycle.
 A grant for a freed kept entry therefore goes to a write-back, and the classes
 alternate only while both can be granted.
 
+At most two kept entries are open, so the margin is compared only with 1 to
+4, and the unused write-back grants only with 0 and 1. The two flags follow
+the write-back grant count's steps, and the assertion
+``unused_write_small`` holds them to the count.
+
 Update priority
 ~~~~~~~~~~~~~~~
 
@@ -276,92 +283,66 @@ are withheld from its arbiter, so that an update read is granted. The pending
 write of a started read-modify-write still goes first. In every other cycle
 lookups go first as in A0.
 
-Spare cells needed
-~~~~~~~~~~~~~~~~~~
+Metal-only patch
+~~~~~~~~~~~~~~~~
 
 Each change is written as a delta module, which takes A0 registers and A0
 nets under their RTL names and drives the loads of the A0 nets that the change
-alters. A second module around it gives each port the polarity in which the
-routed A0 netlist holds that net, since a tapped net is taken as it is and a
-replaced one is driven as its loads expect it. That module is synthesized
-alone for area at the slow corner, with every cell barred but the spare kit
-(NAND2x1, NOR2x1, INVx2, AOI22x1, XOR2x2, SDFHx1 and TIELOx1, R, L and SL).
-Synthesis also requires a buffer, so BUFx2 stays allowed, and no delta uses
-it. The count depends only on the delta, the polarities of the frozen A0 nets
-and the kit.
+alters (``eco/*_delta.sv``). A second module around it gives each port the
+polarity in which the routed A0 netlist holds that net, and reads registers
+at their flip-flops' QN pins. Synthesis maps that module onto the spare kit
+alone (NAND2x1, NOR2x1, INVx2, AOI22x1 and XOR2x2 at RVT), for delay between
+the arrival and required times that the routed A0 database gives its points
+at the slow corner (``eco/*.sdc``).
 
-======  ===============  ==========  =========  =========  =====  ====  =====  =====  =============================================
-Level   Change           Flip-flops  Two-input  Inverters  AOI22  XOR2  Other  Total  Instances touched
-======  ===============  ==========  =========  =========  =====  ====  =====  =====  =============================================
-bank    kept entries     0           44         12         1      0     0      57     ``u_grants``, ``u_ingress``, allocation stage,
-                                                                                        ``g_group[0]`` to ``g_group[3]`` clock gates,
-                                                                                        entries 0, 30 and 31, ``u_payload`` address
-filter  update priority  0           18         8          3      0     0      29     ``u_group0``: lookup wants into
-                                                                                        ``u_lookup_pick``, ``g_update[0..3].u_fifo``
-filter  update priority  0           24         6          1      0     0      31     ``u_group1``, the same
-filter  update priority  0           24         6          1      0     0      31     ``u_group2``, the same
-filter  update priority  0           24         5          1      0     0      30     ``u_group3``, the same
-filter  update priority  0           90         25         6      0     0      121    ``u_group0`` to ``u_group3``
-======  ===============  ==========  =========  =========  =====  ====  =====  =====  =============================================
+A script per change (``eco/bank_reserved_entries.tcl``,
+``eco/filter_update_priority.tcl``) ties the patch to the routed A0 database
+of its level by four kinds of point: a root whose every load the patch takes
+over (its A0 driver moves to a net of its own, which the patch may still
+read), load pins moved to a patch output, taps of A0 nets and register pins,
+and spare flip-flops for the A1 registers. The points name cells of the
+frozen database, and the script stops on a name that is missing.
+The last gates before the bank's accept gate, read grant request and
+allocation fanout are instantiated in the patch module and kept, so that the
+late inputs pass through two gates, and synthesis forms the rest early.
+``eco/patch.tcl`` then takes each gate from the free spare of its kind
+nearest the middle of the gates and pins that it drives and of the frozen
+cells that drive it, placing the patch from its outputs back to its inputs.
+The spares' inputs leave their tie nets for the patch's nets, and the
+touched nets are routed again in an incremental global route and a detailed
+route. No instance is added, moved or resized, and the clock tree is not
+touched. ``make NAME-a1`` writes the A1 database, then runs the ordinary
+finish (extraction, final report, netlist and GDS) as the flow variant
+``a1``.
 
-The bank's two-input gates are 26 NAND2 and 18 NOR2. Those of ``u_group0`` are
-4 NAND2 and 14 NOR2, of ``u_group1`` and ``u_group2`` 9 and 15, and of
-``u_group3`` 13 and 11. The want of bank 2 in ``u_group0`` is built by two
-gates, one in each polarity, so its row holds one inverter more than its
-delta. With every port in RTL polarity the deltas take 60 cells in the bank
-and 28 in each group.
+=========  ===============  =====  =========  =========  =====  ====  ======  ===========
+Level      Change           Flops  Two-input  Inverters  AOI22  XOR2  Total   Nets routed
+=========  ===============  =====  =========  =========  =====  ====  ======  ===========
+bank       kept entries     2      52         24         6      0     84      143
+filter     update priority  0      144        42         3      4     193     328
+=========  ===============  =====  =========  =========  =====  ====  ======  ===========
 
-A spare site holds two NAND2, two NOR2, two inverters, one AOI22, one XOR2
-and one flip-flop, and a NAND2 or NOR2 with joined inputs serves as an
-inverter. The bank change therefore takes 11 of the bank's 102 sites and a
-group change 6 to 8 of the filter's 240. Besides the grid, six sites stand
-beside the bank's grant counts and six beside its entries 30 and 31, and six
-beside each filter group's update queues, so that each change finds its
-gates within a few microns of the logic it patches (*Floorplan, clocking
-and power*, *Spare cells*).
+The filter's patch is one per group, 47 to 49 gates each. The bank uses 84
+of the 1,020 cells of its 102 spare sites, and the filter 193 of 2,400.
+The points were found against the routed A0 netlists by simulating them and
+the synthesized A1 netlists from random register states. Each A1 netlist is
+proved equal to the A1 sources (``make a1-eqcheck``), which found two wrong
+points that random states had missed. The roots of each filter group's four lookup wants
+are taken over, so the patch adds two gates to the lookup request path, and
+the kept entries add five to six gate levels between the grant counter and
+the accept gate. *Runs* records the timing that results.
 
-The deltas take over these A0 signals:
-
-======  ==================================  ================================================================
-Change  A0 signal                           Replaced at
-======  ==================================  ================================================================
-bank    ``u_grants.room``                   the accept term only, as the margin arithmetic keeps the A0 net
-bank    ``u_grants.any_read``               every load
-bank    ``accept``                          the allocation of entries 0 to 29, the enables of the clock gates
-                                            of ``g_group[0]`` to ``g_group[2]`` and the next valid of entry 0,
-                                            34 pins moved to the new net or its complement
-bank    ``alloc_vector[31:30]``             every load
-bank    ``request_index[4:0]``              every load (payload write address and lookup tag)
-bank    enable of ``g_group[3].u_gate``     the clock gate
-filter  ``lookup_want[3:0]`` of each group  every load, but in ``u_group2`` the want of bank 1 is merged into
-                                            the pick, so its ready and unlocked term is replaced instead
-======  ==================================  ================================================================
-
-The delta inputs are the registers ``u_grants.margin``, ``u_grants.unused[1]``,
-the valid bits of entries 30 and 31, ``u_ingress.stage_class[1]`` and the
-queues' ``count``, and the A0 nets above with ``accept_new``,
-``request_pick[31:30]``, ``ack_room`` and the OR of ``update_want``. The
-routed A0 bank holds each of its register inputs in both polarities, while the
-filter holds bit 1 of the queue counts of ``u_group1`` to ``u_group3`` only at
-the flip-flops' inverted outputs. The routed A0 netlists of both
-partitions, with the deltas at these points, were simulated against the
-synthesized A1 netlists from 2,048 random register and input states, biased
-toward small counts and nearly full tables, with two seeds. Every register
-input, clock-gate enable and macro pin agreed, where 224 to 236 of them in the
-bank and 472 to 473 in the filter differ without the deltas. This is no proof,
-so the edited netlists are still to be proved equivalent to the A1 sources, and
-their timing is unchecked. The update priority adds a gate to the lookup wants,
-which lie on the path to the macro address, the filter's worst path.
-
-Whole synthesis of each partition gives these counts:
+The A1 sources are synthesized like A0 (the choices of the A0 run are given
+to synthesis), so that their unchanged arithmetic keeps its form and sign-off
+can prove the A1 layout against them. Their cell counts are these:
 
 =========  =====================  =====================
 Partition  A0 cells (registers)   A1 cells (registers)
 =========  =====================  =====================
-bank       21,944 (5,701)         21,776 (5,701)
-filter     28,042 (7,077)         29,172 (7,077)
+bank       21,944 (5,701)         22,026 (5,703)
+filter     28,042 (7,077)         29,012 (7,077)
 =========  =====================  =====================
 
-The register lists of A0 and A1 are equal, name by name. The cell counts move
-because synthesis restructures the logic around the changed signals, and they
-do not measure the metal-only change.
+The register lists of A0 and A1 are equal, name by name, but for the bank's
+two flags. The cell counts move because synthesis restructures the logic
+around the changed signals, and they do not measure the metal-only change.

@@ -343,3 +343,13 @@ variants in the build folder and changed no committed setting.
      - 1,459
      - 0
      - 102,071 (75%)
+   * - :doc:`hn_bank_a1_eco`
+     - hn_bank
+     - A1 on 764d208
+     - A1 patch, GDS, whole sign-off (FAIL)
+     - -161.3 / -188.5
+     - -24.4
+     - +5.3
+     - n/a
+     - 0
+     - 4,552 (46%)
