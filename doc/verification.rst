@@ -295,6 +295,8 @@ of either class
 Kept entries of one bank: a read refused while only they are        kept        DR-7, DR-21
 free, write-backs and an Evict taking them, their grants going to
 write-backs alone, and a new read refused beside a credited one
+Retried reads granted while new reads arrive one a cycle, as a      kept        DR-7
+stalled completion channel drains with six entries free
 Six and then five updates waiting in one filter group beside        priority    DR-8
 lookups
 Every bank full while one core pair at a time, from 31 down to 0,   retry       DR-7

@@ -1535,6 +1535,48 @@ module hn_tb_tests
     wait_idle("kept entries");
     drain("kept entries");
     check_counters();
+    grant_beside_accepts(BANK);
+  endtask
+
+  // The bank is filled again and the completion channel stalled, so that
+  // the RetryAcks of 24 reads use it up and six entries free with no grant
+  // sent. New reads then arrive one a cycle as the channel drains. The
+  // retried reads must receive grants beside these accepts, because the six
+  // free entries exceed the open kept entries (none) by two or more.
+  task automatic grant_beside_accepts(int bank);
+    localparam int FREED = 6;
+    tb_request holders[$];
+    tb_request waiters[$];
+    tb_request stream[$];
+    longint grants;
+
+    fill_bank(bank, 0, holders);
+    env.out_limit[2] = 0;
+    for (int k = 0; k < 24; k++) waiters.push_back(env.issue(16 + k / 2, OPC_READSHARED, fresh_line(bank)));
+    cycles(300);
+
+    // reads left behind the stall are accepted, and give their entries back
+    for (int k = 0; k < FREED; k++) begin
+      env.release_request(holders[k]);
+      cycles(20);
+    end
+    cycles(200);
+
+    grants = env.model.grants_seen;
+    env.out_limit[2] = LINK_CREDIT_MAX;
+    for (int k = 0; k < FREED + 4; k++) stream.push_back(hold_read(k, fresh_line(bank)));
+    cycles(300);
+    if (env.model.grants_seen == grants)
+      env.fail($sformatf("%s: retried reads got no grant while new reads took the %0d free entries", stepping, FREED));
+
+    for (int k = FREED; k < holders.size(); k++) env.release_holder(holders[k]);
+    foreach (stream[k]) begin
+      wait_data(stream[k], "new read beside retried ones");
+      env.release_request(stream[k]);
+    end
+    wait_idle("grants beside accepts");
+    drain("grants beside accepts");
+    check_counters();
   endtask
 
   // Update priority. Six reads of lines in one filter group keep their
