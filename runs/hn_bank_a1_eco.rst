@@ -38,12 +38,21 @@ setup, SS                   +24.1 ps                -161.3 ps, 354 of 11,648
 hold, FF                    +5.3 ps                 +5.3 ps
 drop, VDD                   0.361%                  0.361%
 port register skew          11.2 ps                 11.3 ps
-mutants, control            29 of 30, 18 of 20      27 of 30, 18 of 20
+mutants, control            29 of 30, 18 of 20      27 of 30, 18 of 20; 28 of
+                                                    30 after a better test
 equiv (against the A1       n/a                     4 of 5,787 registers
 synthesis)                                          undecided (``count_value``)
 rtl, bench, gatesim,        pass                    pass
 coverage, drc, lvs, ir
 ==========================  ======================  ===========================
+
+The whole run left alive a mutant of the patched grant logic, the read
+grant room's margin term stuck at 0. A new case in ``+test=kept`` stalls the
+completion channel until six entries are free, then releases it while new
+reads take those entries, and needs a PCrdGrant meanwhile. A mutant run of
+the A1 bank (``--only mutants``) then caught it: 28 of 30 and 18 of 20, the
+survivors the payload clock's polarity, an issue candidate term and two
+replay terms, which survive on A0 too.
 
 Timing
 ------
