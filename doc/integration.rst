@@ -235,15 +235,17 @@ for ``at_mean_arrival``. A flow without it must replace those references with
 plain ``-clock`` options and the insertion delays above.
 
 ``make handoff-a0`` ran at d1cd41d on the A0 layouts in 51 s. ``make
-handoff-a1`` and ``make xor`` were not run there, because the A1 layouts were
-still being built. Without an A1 database each stops and names the missing
-file.
+handoff-a1`` ran in 71 s on the A1 layouts that 6c127a8 builds, and ``make xor`` found
+the base layers of all three A1 levels identical to A0's (16 layers; 5.9
+million shapes in the bank, 15.3 million in the filter and 170 million in
+the top). Without an A1 database each stops and names the missing file.
 
 Known limits
 ------------
 
-* The A1 stepping is not yet signed off, and its hand-off is not built
-  (*Verbena-HN slice*, *Status*).
+* The A1 stepping is not signed off. Both A1 partitions miss setup at SS
+  (the bank by 161 ps, the filter by 285 ps), so their timing views carry a
+  minimum period above 1.111 ns (*Verbena-HN slice*, *Status*; *Runs*).
 * The top's drc check ran on the 283 windows of the die's 1,411 that it
   draws, and leaves out 17 rules that stock blocks break too. Its levels
   check does not apply, and the slice is timed across the partitions by the
