@@ -353,3 +353,13 @@ variants in the build folder and changed no committed setting.
      - n/a
      - 0
      - 4,552 (46%)
+   * - :doc:`hn_slice_a1`
+     - hn_slice
+     - A1 on ef7a7af
+     - A1 GDS, whole sign-off (FAIL, partitions' minimum period)
+     - pass
+     - 0
+     - pass
+     - n/a
+     - 0
+     - 102,071 (75%)
