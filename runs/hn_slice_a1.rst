@@ -15,7 +15,7 @@ of e9cfd2b) gave::
 ================================  ======================  ======================
 Figure                            A0 (ef7a7af)            A1
 ================================  ======================  ======================
-setup, hold (the top's own)       +54.3 ps, +7.7 ps       setup and hold pass
+setup, hold (the top's own)       +54.3 ps, +7.7 ps       +54.3 ps, +7.7 ps
 partitions' minimum period        n/a                     1.415 ns at
                                                           ``u_filter/clk``
                                                           against 1.111 ns
