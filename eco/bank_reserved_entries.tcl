@@ -2,8 +2,9 @@
 # frozen database's cells. The inverter that fans accept out to the
 # allocation of entries 0 to 29 takes the new accept at its input, so that its
 # drive is kept. The second such inverter then follows the first, and its one
-# other load goes back to the full accept. The roots of the kept entries' allocation bits, the
-# payload write index and the read grant request get new drivers.
+# other load goes back to the full accept. The roots of the kept entries'
+# allocation bits, the payload write index and the read grant request get new
+# drivers.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
 source $::env(PROJECT_DIR)/eco/patch.tcl

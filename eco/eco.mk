@@ -82,9 +82,9 @@ endef
 $(foreach level,hn_bank hn_filter,$(eval $(call a1_level,$(level))))
 .PHONY: a1
 
-# The A1 layouts' netlists proved equal to the A1 sources, scan_en held low.
-# The A1 registers stand on spare flip-flops under other names, which the
-# checker pairs only from a state after reset.
+# The A1 layouts' netlists proved equal to the A1 sources, scan_en held low,
+# from a state after reset, in which the checker pairs the spare flip-flops
+# that hold the A1 registers with the sources' registers.
 define a1_equivalence
 $(BUILD)/$(1)/a1_netlist.v: $$($(1)_A1_RESULTS)/6_final.def flow/write_netlist.tcl
 	ODB=$$($(1)_A1_RESULTS)/6_final.odb NETLIST=$$@ SCAN_OUT_REMOVED=1 $$(PNR_RUN) flow/write_netlist.tcl > $$(@:.v=.log) 2>&1 || { tail -5 $$(@:.v=.log); exit 1; }
