@@ -393,6 +393,12 @@ signoff:
 	done; \
 	exit $$status
 
+# release: the same run with the release bars, under which nothing may stand
+# open. Run it from a clean checkout with an empty build folder.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_RECORD="--release --record"
+
 include flow/checks/checks.mk
 include tb/checks.mk
 include tests/ci.mk
