@@ -219,8 +219,6 @@ ci-faults: fault-check
 # and Liberty of each corner written in a session of its own
 hn_bank_VIEW_STAGE := 6_final
 hn_filter_VIEW_STAGE := 6_final
-view_routed = $(filter 6_final,$($(1)_VIEW_STAGE))
-view_input = $($(1)_RESULTS)/$($(1)_VIEW_STAGE).$(if $(call view_routed,$(1)),def,odb)
 VIEW_CORNERS := slow typical fast
 VIEW_LIB_NAMES := AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz SIMPLE_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib
 corner_libs = $(foreach vt,RVT LVT SLVT,$(foreach name,$(VIEW_LIB_NAMES),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1),$(name))))
@@ -228,18 +226,20 @@ VIEW_LIBS_slow := $(call corner_libs,SS)
 VIEW_LIBS_typical := $(call corner_libs,TT)
 VIEW_LIBS_fast := $(call corner_libs,FF)
 
+# one corner's view of a level: level, corner, results folder, stage, and the
+# folder under build/ that holds the views
 define view_corner
-$(BUILD)/views/$(1)/$(1)_$(2).lib: $(call view_input,$(1)) constraints/$(1)/func.sdc flow/views/partition_views.tcl
+$(BUILD)/$(5)/$(1)/$(1)_$(2).lib: $(3)/$(4).$(if $(filter 6_final,$(4)),def,odb) constraints/$(1)/func.sdc flow/views/partition_views.tcl
 	mkdir -p $$(@D)
-	LEVEL=$(1) VIEW_CORNER=$(2) VIEW_DIR=$$(@D) ODB=$$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb LEVEL_SDC=constraints/$(1)/func.sdc SCAN_EN_FREE=1 \
-	  $(if $(call view_routed,$(1)),VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef) \
+	LEVEL=$(1) VIEW_CORNER=$(2) VIEW_DIR=$$(@D) ODB=$(3)/$(4).odb LEVEL_SDC=constraints/$(1)/func.sdc SCAN_EN_FREE=1 \
+	  $(if $(filter 6_final,$(4)),VIEW_SPEF=$(3)/6_final.spef) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$(VIEW_LIBS_$(2)) $$($(1)_MACRO_LIBS)" \
 	  $(if $(filter slow,$(2)),VIEW_LEF=$$(@D)/$(1).lef) \
 	  $$(PNR_RUN) flow/views/partition_views.tcl > $$(@D)/$(2).log 2>&1 || { tail -20 $$(@D)/$(2).log; exit 1; }
 endef
 
 define partition_views
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(1),$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(1),$(corner),$($(1)_RESULTS),$($(1)_VIEW_STAGE),views)))
 $(BUILD)/views/$(1)/$(1).lef: $(BUILD)/views/$(1)/$(1)_slow.lib
 	test -f $$@
 .PHONY: $(1)-views
@@ -393,11 +393,18 @@ signoff:
 	done; \
 	exit $$status
 
-# release: the same run with the release bars, under which nothing may stand
-# open. Run it from a clean checkout with an empty build folder.
+# release: every level of both steppings with the release bars, under which
+# nothing may stand open and the figures are judged against runs/signoff.csv,
+# then the own checks and simulations and the XOR. Run it from a clean
+# checkout with an empty build folder.
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_RECORD="--release --record"
+	status=0; \
+	for target in hn_bank-signoff hn_filter-signoff hn_slice-signoff \
+	  hn_bank-a1-signoff hn_filter-a1-signoff hn_slice-a1-signoff own-checks own-sims xor; do \
+	  $(MAKE) $$target SIGNOFF_RECORD=--release || status=1; \
+	done; \
+	exit $$status
 
 include flow/checks/checks.mk
 include tb/checks.mk

@@ -106,15 +106,7 @@ endef
 $(foreach level,hn_bank hn_filter,$(eval $(call a1_signoff,$(level))))
 
 # the A1 partitions' views, as A0's are written
-define a1_view_corner
-$(BUILD)/views-a1/$(1)/$(1)_$(2).lib: $$($(1)_A1_RESULTS)/6_final.def constraints/$(1)/func.sdc flow/views/partition_views.tcl
-	mkdir -p $$(@D)
-	LEVEL=$(1) VIEW_CORNER=$(2) VIEW_DIR=$$(@D) ODB=$$($(1)_A1_RESULTS)/6_final.odb LEVEL_SDC=constraints/$(1)/func.sdc SCAN_EN_FREE=1 \
-	  VIEW_SPEF=$$($(1)_A1_RESULTS)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIBS="$$(VIEW_LIBS_$(2)) $$($(1)_MACRO_LIBS)" \
-	  $(if $(filter slow,$(2)),VIEW_LEF=$$(@D)/$(1).lef) \
-	  $$(PNR_RUN) flow/views/partition_views.tcl > $$(@D)/$(2).log 2>&1 || { tail -20 $$(@D)/$(2).log; exit 1; }
-endef
-$(foreach level,hn_bank hn_filter,$(foreach corner,$(VIEW_CORNERS),$(eval $(call a1_view_corner,$(level),$(corner)))))
+$(foreach level,hn_bank hn_filter,$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(level),$(corner),$($(level)_A1_RESULTS),6_final,views-a1))))
 A1_VIEWS := $(foreach level,hn_bank hn_filter,$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views-a1/$(level)/$(level)_$(corner).lib))
 
 # The A1 top is the A0 top's layout with the A1 partitions merged into its
