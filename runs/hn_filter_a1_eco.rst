@@ -45,6 +45,12 @@ drc, lvs, ir, mutants
 The A1 netlist is proved equal to the A1 sources by ``make
 hn_filter-a1-eqcheck`` (mode replace, scan_en held low).
 
+That whole run wrote no figures to ``runs/signoff.csv``. A later run of the
+checks that give them (``--only`` size, placement, parasitics, slack,
+corners, bench, routing, power and exceptions, with ``--record``, on the
+layout of 940948f) wrote the row: setup -284.8 ps and hold +10.1 ps as
+before, 97.2 mW, 652,310 um of wire.
+
 Timing
 ------
 
