@@ -5,11 +5,12 @@
 # are all early there get delay buffers at their roots, and are routed again.
 # the flow sources this inside a procedure, so the names that the procedures
 # below share are declared global
-global block scenes tolerance registers arrivals top_mean aims partitions delay_cells index
+global block scenes tolerance registers arrivals top_mean aims partitions index
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set scenes {slow fast}
 set tolerance 12.0
+source $::env(FLOW_OWN)/hn_slice/delay_chains.tcl
 
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
@@ -31,72 +32,7 @@ proc balance_arrival {pin scene} {
   expr {($early + $late) / 2.0}
 }
 
-proc balance_slew {pin scene} {
-  with_output_to_variable text {report_slews -scenes $scene -digits 3 $pin}
-  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> low high]} {
-    error "clock balance: no slew at [get_full_name $pin] in $scene"
-  }
-  return $high
-}
-
-# rising min_clock_tree_path and max_clock_tree_path of a view's clock pin,
-# as {slews mins maxs}, from the Liberty files of a scene
-proc clock_tree_paths {cell port files} {
-  foreach file $files {
-    if {[string match *.gz $file]} {
-      continue
-    }
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set start [string first "cell (\"$cell\")" $text]
-    if {$start < 0} {
-      continue
-    }
-    set start [string first "pin(\"$port\")" $text $start]
-    set end [string first "\n    pin(" $text $start+1]
-    set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    set tables {}
-    foreach kind {min max} {
-      set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
-      if {![regexp $pattern $group -> template values]} {
-        error "clock balance: no ${kind}_clock_tree_path at $cell/$port in $file"
-      }
-      lappend tables [split $values ,]
-    }
-    regexp [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}] $text -> slews
-    return [list [split $slews ,] {*}$tables]
-  }
-  error "clock balance: no view of $cell among $files"
-}
-
-proc view_insertion {tables slew} {
-  lassign $tables slews mins maxs
-  set index 1
-  while {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {
-    incr index
-  }
-  set low [lindex $slews $index-1]
-  set share [expr {($slew - $low) / ([lindex $slews $index] - $low)}]
-  set total 0.0
-  foreach values [list $mins $maxs] {
-    set total [expr {$total + [lindex $values $index-1] + $share * ([lindex $values $index] - [lindex $values $index-1])}]
-  }
-  expr {$total / 2.0}
-}
-
-# top registers of clk, without macros and clock gates, by instance name
-set registers {}
-foreach pin [all_registers -rise_clock clk -clock_pins] {
-  set cell [get_property $pin instance]
-  if {[get_property $cell is_macro]} {
-    continue
-  }
-  if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
-    continue
-  }
-  dict set registers [get_full_name $cell] $pin
-}
+set registers [top_registers]
 
 # arrivals are kept, and read again only for the registers behind a change
 proc read_arrivals {names} {
@@ -126,43 +62,13 @@ proc scene_means {names} {
   return $means
 }
 
-proc gap_text {gaps} {
-  join [lmap gap $gaps {format %+.1f $gap}] /
-}
-
 set arrivals {}
 read_arrivals [dict keys $registers]
 set top_mean [scene_means [dict keys $registers]]
 puts "clock balance: top registers at [gap_text [dict values $top_mean]] ps on the global routes"
 
 # partition clock pins, their views, and a place beside each outside the halo
-set partitions {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set name [$inst getName]
-    set port [[$iterm getMTerm] getName]
-    set views {}
-    foreach scene $scenes {
-      set files $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $scene])
-      dict set views $scene [clock_tree_paths [[$inst getMaster] getName] $port $files]
-    }
-    lassign [$iterm getAvgXY] found x y
-    set box [$inst getBBox]
-    set sides [list \
-      [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - 3 * $dbu}] $y] \
-      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + 2 * $dbu}] $y] \
-      [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - 2 * $dbu}]] \
-      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + 2 * $dbu}]]]
-    set location [lmap value [lindex [lsort -real -stride 2 -index 0 $sides] 1] {expr {$value / double($dbu)}}]
-    dict set partitions $name [list [get_pins $name/$port] $views $location]
-  }
-}
+set partitions [partition_clock_pins]
 
 # mean arrival at a partition's registers: its clock pin and the middle of
 # its view's paths
@@ -171,7 +77,7 @@ proc partition_mean {name} {
   lassign [dict get $partitions $name] pin views
   set means {}
   foreach scene $scenes {
-    dict set means $scene [expr {[balance_arrival $pin $scene] + [view_insertion [dict get $views $scene] [balance_slew $pin $scene]]}]
+    dict set means $scene [expr {[balance_arrival $pin $scene] + [view_insertion [dict get $views $scene] [scene_slew $pin $scene]]}]
   }
   return $means
 }
@@ -182,47 +88,21 @@ proc scene_gaps {aim means} {
   lmap scene $scenes {expr {[dict get $aim $scene] - [dict get $means $scene]}}
 }
 
-set delay_cells {}
-foreach size {2 3 4} {
-  foreach vt {R L SL} {
-    lappend delay_cells BUFx${size}_ASAP7_75t_$vt
-  }
-}
-
 # Buffers go one after the other in front of a pin, each of the cell that
 # leaves the worse corner nearest its aim, while one does better than the
-# chain without it and leaves neither corner late by more than the
-# tolerance. The gap command gives the gap at each corner. The long
-# branches are early by more at SS than at FF, so a chain often ends with
-# SS early and FF late. The new nets are short and are left unrouted until
-# every chain stands.
-proc worst_gap {gaps} {
-  tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]
-}
-
+# chain without it by more than 1 ps and leaves neither corner late by more
+# than the tolerance. The long branches are early by more at SS than at FF,
+# so a chain often ends with SS early and FF late. The new nets are short
+# and are left unrouted until every chain stands.
 proc delay_chain {pin location gap_command label} {
-  global delay_cells tolerance index block
+  global tolerance index
   set gaps [{*}$gap_command]
   while 1 {
-    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
-      -buffer_name clock_balance_$index -net_name clock_balance_$index]
-    set buffer_inst [$block findInst [get_full_name $buffer]]
-    [[$buffer_inst findITerm Y] getNet] setSigType CLOCK
-    set best ""
-    set best_gaps $gaps
-    foreach cell $delay_cells {
-      replace_cell $buffer $cell
-      set trial [{*}$gap_command]
-      if {[tcl::mathfunc::min {*}$trial] > -$tolerance && [worst_gap $trial] < [worst_gap $best_gaps] - 1.0} {
-        set best $cell
-        set best_gaps $trial
-      }
-    }
-    if {$best eq ""} {
-      remove_buffers $buffer
+    set added [delay_buffer $pin $location clock_balance_$index $gap_command $gaps $tolerance 1.0 CLOCK]
+    if {![llength $added]} {
       break
     }
-    replace_cell $buffer $best
+    lassign $added buffer best
     set_dont_touch $buffer
     set gaps [{*}$gap_command]
     puts "clock balance: clock_balance_$index as $best ahead of $label, [gap_text $gaps] ps early"

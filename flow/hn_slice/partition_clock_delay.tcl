@@ -7,8 +7,8 @@
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set scenes {slow fast}
+source $::env(FLOW_OWN)/hn_slice/delay_chains.tcl
 
 # rising arrival of clk at a pin in one scene, midway between early and late
 proc scene_arrival {pin scene} {
@@ -17,61 +17,6 @@ proc scene_arrival {pin scene} {
     error "partition clock: no arrival of clk at [get_full_name $pin] in $scene"
   }
   expr {($early + $late) / 2.0}
-}
-
-proc scene_slew {pin scene} {
-  with_output_to_variable text {report_slews -scenes $scene -digits 3 $pin}
-  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> low high]} {
-    error "partition clock: no slew at [get_full_name $pin] in $scene"
-  }
-  return $high
-}
-
-# rising min_clock_tree_path and max_clock_tree_path of a view's clock pin,
-# as {slews mins maxs}, from the Liberty files of a scene
-proc clock_tree_paths {cell port files} {
-  foreach file $files {
-    if {[string match *.gz $file]} {
-      continue
-    }
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set start [string first "cell (\"$cell\")" $text]
-    if {$start < 0} {
-      continue
-    }
-    set start [string first "pin(\"$port\")" $text $start]
-    set end [string first "\n    pin(" $text $start+1]
-    set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    set tables {}
-    foreach kind {min max} {
-      set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}]
-      if {![regexp $pattern $group -> template values]} {
-        error "partition clock: no ${kind}_clock_tree_path at $cell/$port in $file"
-      }
-      lappend tables [split $values ,]
-    }
-    regexp [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}] $text -> slews
-    return [list [split $slews ,] {*}$tables]
-  }
-  error "partition clock: no view of $cell among $files"
-}
-
-# view's mean insertion
-proc view_insertion {tables slew} {
-  lassign $tables slews mins maxs
-  set index 1
-  while {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {
-    incr index
-  }
-  set low [lindex $slews $index-1]
-  set share [expr {($slew - $low) / ([lindex $slews $index] - $low)}]
-  set total 0.0
-  foreach values [list $mins $maxs] {
-    set total [expr {$total + [lindex $values $index-1] + $share * ([lindex $values $index] - [lindex $values $index-1])}]
-  }
-  expr {$total / 2.0}
 }
 
 # gap in each scene between a partition's registers and the time aimed at,
@@ -83,26 +28,8 @@ proc partition_gaps {pin aim views} {
   }
 }
 
-proc worst_gap {gaps} {
-  tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]
-}
-
-proc gap_text {gaps} {
-  join [lmap gap $gaps {format %+.1f $gap}] /
-}
-
-# mean arrival at the top's own registers, without macros and clock gates
-set registers {}
-foreach pin [all_registers -rise_clock clk -clock_pins] {
-  set cell [get_property $pin instance]
-  if {[get_property $cell is_macro]} {
-    continue
-  }
-  if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
-    continue
-  }
-  lappend registers $pin
-}
+# mean arrival at the top's own registers
+set registers [dict values [top_registers]]
 foreach scene $scenes {
   set total 0.0
   foreach pin $registers {
@@ -124,60 +51,19 @@ foreach scene $scenes {
 puts "partition clock: top registers at [gap_text [dict values $top_mean]] ps ([join $scenes /]),\
   partitions aimed [join [dict values $allowance] /] ps earlier"
 
-set delay_cells {}
-foreach size {2 3 4} {
-  foreach vt {R L SL} {
-    lappend delay_cells BUFx${size}_ASAP7_75t_$vt
-  }
+# gaps on placed parasitics estimated again after a change
+proc placed_gaps {pin aim views} {
+  estimate_parasitics -placement
+  partition_gaps $pin $aim $views
 }
 
-# cell of a chain's last buffer nearest the aim at the worse corner, if any
-# does better than the gaps given
-proc best_cell {buffer pin aim views cells gaps} {
-  set best ""
-  foreach cell $cells {
-    replace_cell $buffer $cell
-    estimate_parasitics -placement
-    set trial [partition_gaps $pin $aim $views]
-    if {[worst_gap $trial] < [worst_gap $gaps]} {
-      set best $cell
-      set gaps $trial
-    }
-  }
-  list $best $gaps
-}
-
-# partition clock pins, with a place beside each outside the halo
-set partitions {}
+# partition clock pins and their gaps before the chains
+set partitions [partition_clock_pins]
 set chains {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set name [$inst getName]
-    set port [[$iterm getMTerm] getName]
-    set pin [get_pins $name/$port]
-    set views {}
-    foreach scene $scenes {
-      set files $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $scene])
-      dict set views $scene [clock_tree_paths [[$inst getMaster] getName] $port $files]
-    }
-    lassign [$iterm getAvgXY] found x y
-    set box [$inst getBBox]
-    set sides [list \
-      [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - 3 * $dbu}] $y] \
-      [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + 2 * $dbu}] $y] \
-      [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - 2 * $dbu}]] \
-      [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + 2 * $dbu}]]]
-    set location [lmap value [lindex [lsort -real -stride 2 -index 0 $sides] 1] {expr {$value / double($dbu)}}]
-    dict set partitions $pin [list $name $views $location]
-    dict set chains $pin {}
-    puts "partition clock: $name/$port [gap_text [partition_gaps $pin $aim $views]] ps early of the aim"
-  }
+dict for {name partition} $partitions {
+  lassign $partition pin views
+  dict set chains $name {}
+  puts "partition clock: [get_full_name $pin] [gap_text [partition_gaps $pin $aim $views]] ps early of the aim"
 }
 
 # Buffers go one after the other in front of each pin, each of the cell that
@@ -187,14 +73,14 @@ foreach inst [$block getInsts] {
 # chosen again, until no chain changes.
 for {set round 1} {$round <= 4} {incr round} {
   set changed 0
-  dict for {pin partition} $partitions {
-    lassign $partition name views location
+  dict for {name partition} $partitions {
+    lassign $partition pin views location
     set gaps [partition_gaps $pin $aim $views]
-    set chain [dict get $chains $pin]
+    set chain [dict get $chains $name]
     if {[llength $chain]} {
       set buffer [lindex $chain end]
       set cell [[[$block findInst [get_full_name $buffer]] getMaster] getName]
-      lassign [best_cell $buffer $pin $aim $views $delay_cells $gaps] best gaps
+      lassign [best_cell $buffer [list placed_gaps $pin $aim $views] $gaps] best gaps
       if {$best eq ""} {
         set best $cell
       }
@@ -207,32 +93,28 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     while 1 {
       set index [llength $chain]
-      set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location $location \
-        -buffer_name partition_delay_${name}_$index -net_name partition_delay_${name}_$index]
-      lassign [best_cell $buffer $pin $aim $views $delay_cells $gaps] best gaps
-      if {$best eq ""} {
-        remove_buffers $buffer
-        estimate_parasitics -placement
+      set added [delay_buffer $pin $location partition_delay_${name}_$index [list placed_gaps $pin $aim $views] $gaps]
+      estimate_parasitics -placement
+      if {![llength $added]} {
         break
       }
-      replace_cell $buffer $best
-      estimate_parasitics -placement
+      lassign $added buffer best gaps
       lappend chain $buffer
       set changed 1
       puts "partition clock: [get_full_name $buffer] as $best, [gap_text $gaps] ps early of the aim"
     }
-    dict set chains $pin $chain
+    dict set chains $name $chain
   }
   if {!$changed} {
     break
   }
 }
 
-dict for {pin chain} $chains {
+dict for {name chain} $chains {
   if {[llength $chain]} {
     set_dont_touch $chain
   }
-  set views [lindex [dict get $partitions $pin] 1]
+  lassign [dict get $partitions $name] pin views
   puts "partition clock: [get_full_name $pin] behind [llength $chain] delay buffers,\
     [gap_text [partition_gaps $pin $aim $views]] ps early of the aim"
 }
