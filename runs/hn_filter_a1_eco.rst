@@ -94,6 +94,16 @@ Open
 * Setup at SS misses by 284.8 ps, and 13 pins break the slew limit. Both
   follow from adding gates and long wires to the lookup request path, the
   filter's worst path in A0, with spare cells that stand far from it.
+* A fourth form was worked out on paper and not built. The count and room
+  part of the priority reads only registers, so it could be held in a spare
+  flip-flop loaded from its next state. That next state depends late in the
+  cycle only on whether an update read is granted, and its value with a
+  grant implies its value without one, so one AOI gate after the grant would
+  form it. The A0 arrivals say that it would not close: the grant reaches
+  the read registers about 15 ps before their required time, so the new
+  flip-flop would miss by about one gate delay, and the update wants, which
+  arrive at 745 ps from the set lock's compare, would still pass through
+  spare gates into every want's root.
 * Sign-off's equiv against the A1 synthesis leaves 28 write-data parity bits
   undecided. The patch does not reach them. Their trees take another form in
   the A1 synthesis than in the A0 layout, although A1 is synthesized like

@@ -353,6 +353,16 @@ variants in the build folder and changed no committed setting.
      - n/a
      - 0
      - 4,552 (46%)
+   * - :doc:`hn_filter_a1_eco`
+     - hn_filter
+     - A1 on 764d208
+     - A1 patch, GDS, whole sign-off (FAIL)
+     - -284.8 / -304
+     - -53.5
+     - +10.1
+     - n/a
+     - 0
+     - 29,033 (54%)
    * - :doc:`hn_slice_a1`
      - hn_slice
      - A1 on ef7a7af
@@ -363,3 +373,53 @@ variants in the build folder and changed no committed setting.
      - n/a
      - 0
      - 102,071 (75%)
+   * - :doc:`release_1_0`
+     - hn_bank
+     - 604b8f9
+     - release sign-off, A0 (PASS)
+     - +24.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,552 (46%)
+   * - :doc:`release_1_0`
+     - hn_filter
+     - 604b8f9
+     - release sign-off, A0 (FAIL, mutants)
+     - +15.3
+     - 0
+     - +10.3
+     - 29
+     - 0
+     - 29,033 (54%)
+   * - :doc:`release_1_0`
+     - hn_slice
+     - 604b8f9
+     - release sign-off, A0 (PASS)
+     - +54.3
+     - 0
+     - +7.7
+     - 1,459
+     - 0
+     - 102,071 (75%)
+   * - :doc:`release_1_0`
+     - hn_bank
+     - A1 on 604b8f9
+     - release sign-off, A1 (FAIL)
+     - -161.3
+     - -24.4
+     - +5.3
+     - n/a
+     - 0
+     - 4,552 (46%)
+   * - :doc:`release_1_0`
+     - hn_filter
+     - A1 on 604b8f9
+     - release sign-off, A1 (FAIL)
+     - -284.8
+     - -53.5
+     - +10.1
+     - n/a
+     - 0
+     - 29,033 (54%)
