@@ -93,6 +93,7 @@ hn_filter-a1,period_ns,1.111
 hn_filter-a1,power_mw,97.217
 hn_filter-a1,setup_slack_ns,-0.28479
 hn_filter-a1,synth_cells,28996
+hn_filter-a1,timed_endpoints,34388
 hn_filter-a1,wire_length_um,652315
 hn_slice-a0,bench_cycles,6033
 hn_slice-a0,bench_latency_cycles_max,13
