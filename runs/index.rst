@@ -423,3 +423,13 @@ variants in the build folder and changed no committed setting.
      - n/a
      - 0
      - 29,033 (54%)
+   * - :doc:`release_1_0`
+     - hn_slice
+     - A1 on 604b8f9
+     - release sign-off, A1 (stopped in drc, no verdict)
+     - +54.3
+     - 0
+     - +7.7
+     - n/a
+     - not run
+     - 102,071 (75%)

@@ -32,14 +32,17 @@ hn_filter  A1        ``SIGNOFF FAIL``, 25 passed     slack (setup -284.8 ps at S
                                                      (13 slew pins), equiv (28 parity bits
                                                      undecided), mutants (25 of 30), record
                                                      (one figure not yet recorded)
-hn_slice   A1        not run                         n/a
+hn_slice   A1        no verdict: stopped in drc      slack (minimum period at the partitions'
+                                                     clock pins, -304.1 ps)
 =========  ========  ==============================  ==========================================
 
-The five runs took 24, 42, 92, 22 and 33 minutes. The A1 top's
-run, which would have come last, was not started, because it takes about 90
-minutes and would not have ended within the session. Its whole sign-off on the
-same layout at e9cfd2b failed only on the A1 partitions' minimum period
-(``runs/hn_slice_a1.rst``).
+The five runs with a verdict took 24, 42, 92, 22 and 33 minutes. The A1
+top's run came last. It was stopped after 75 minutes, before its drc check
+ended, and has no verdict. Of
+its checks that had ended, 25 passed and slack failed, only on the minimum
+period that the A1 partitions' views carry (-304.1 ps at ``u_filter/clk``),
+as in its whole sign-off at e9cfd2b (``runs/hn_slice_a1.rst``). Its drc,
+goals and record checks did not run to an end.
 
 =========================  ===============  ===============  ===============  ===============  ================
 Figure                     hn_bank A0       hn_filter A0     hn_slice A0      hn_bank A1       hn_filter A1
@@ -109,4 +112,4 @@ Open
   record run of 940948f did not produce. A run of the constrained check with
   ``--record`` added it after the release.
 * The filter's A0 release mutant bar, above.
-* The A1 top's release run.
+* The A1 top's release run, which has no verdict.
