@@ -2,17 +2,25 @@
 # taken from the spare kits nearest the logic that the patch reads and
 # drives, their inputs leave the tie net for the patch's nets, and the cut
 # nets are split. No instance is added, moved or resized.
-set ::patch_kit {NAND2x1 NOR2x1 INVx2 AOI22x1 XOR2x2}
-set ::patch_touched {}
-set ::patch_used {}
-set ::patch_masters [dict create]
-foreach base $::patch_kit {
-  dict set ::patch_masters $base [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
-}
-
 proc patch_base {master_name} {
   regsub {_ASAP7_75t_[A-Z]+$} $master_name {} base
   return $base
+}
+
+# the kit is every kind of gate that the spares hold, on the grid and in
+# the clusters laid at a change's points
+set ::patch_kit {}
+set ::patch_touched {}
+set ::patch_used {}
+set ::patch_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set base [patch_base [$master getName]]
+  if {[string match spare_* [$inst getName]] && ![string match SDFH* $base] && ![string match TIELO* $base]
+      && ![dict exists $::patch_masters $base]} {
+    lappend ::patch_kit $base
+    dict set ::patch_masters $base $master
+  }
 }
 
 proc patch_iterm {block path} {

@@ -110,12 +110,46 @@ if {[info exists ::env(SPARE_NEAR)]} {
   }
 }
 
+# Clusters laid for a planned change at its own points: SPARE_CLUSTERS_TCL
+# finds the points by query and appends to clusters a name, a lower left
+# corner and the cells that the mapped change takes there, by drive.
+set clusters {}
+if {[info exists ::env(SPARE_CLUSTERS_TCL)]} {
+  source $::env(SPARE_CLUSTERS_TCL)
+}
+foreach cluster $clusters {
+  lassign $cluster name x y cells
+  if {[lsearch -glob $cells TIELO*] < 0} {
+    set cells [linsert $cells 0 TIELOx1]
+  }
+  set cluster_masters [lmap cell $cells {$db findMaster ${cell}_ASAP7_75t_$vt}]
+  if {"NULL" in $cluster_masters || "" in $cluster_masters} {
+    error "spares: cluster $name names a cell that the library lacks: $cells"
+  }
+  set cluster_width [tcl::mathop::+ {*}[lmap master $cluster_masters {$master getWidth}]]
+  foreach box $blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x + $cluster_width > $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 - $cluster_width : $x1}]
+    }
+  }
+  set x [expr {max([$core xMin], min($x, [$core xMax] - $cluster_width))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [[lindex $cluster_masters 0] getHeight]))}]
+  lappend sites [list spare_$name $x $y $cells]
+  puts "spares: cluster $name of [llength $cells] cells at ([format %.1f [expr {$x / double($dbu)}]], [format %.1f [expr {$y / double($dbu)}]]) um"
+}
+
 set placed 0
+set spare_area 0.0
 foreach site $sites {
-  lassign $site prefix x y
+  lassign $site prefix x y site_kit
+  if {$site_kit eq ""} {
+    set site_kit $kit
+  }
+  set site_masters [lmap cell $site_kit {$db findMaster ${cell}_ASAP7_75t_$vt}]
   set low [odb::dbNet_create $block ${prefix}_low]
   set index 0
-  foreach cell $kit master $masters {
+  foreach cell $site_kit master $site_masters {
     set inst [odb::dbInst_create $block $master ${prefix}_[string tolower [string range $cell 0 end-2]]_$index]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -146,6 +180,9 @@ foreach site $sites {
   }
   $low setDoNotTouch 1
   incr placed
+  foreach master $site_masters {
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
 }
 global_connect
-puts "spares: $placed sites of [llength $kit] cells, pitch [format %.1f $pitch] um, [format %.1f [expr {$placed * $site_area}]] um2 against [format %.1f $cell_area] um2 of cells"
+puts "spares: $placed sites, [llength $clusters] of them clusters, pitch [format %.1f $pitch] um, [format %.1f $spare_area] um2 against [format %.1f $cell_area] um2 of cells"
