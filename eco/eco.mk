@@ -22,11 +22,21 @@ a1-rtl: $(A1)/rtl.sums
 a1_sources = $(patsubst rtl/%,$(A1)/rtl/%,$($(1)_SOURCES))
 
 define a1_synth_level
-$(A1)/$(1)/synth.hash: $(A1_RTL) $(BUILD)/$(1)/synth/$(1).v designs/$(1).json constraints/$(1)/func.sdc tools/synth.tcl tools/synthesis.mk
-$(A1)/$(1)/synth.hash: private HASH_WORDS = $$(SLOW_LIBS) $$($(1)_MACRO_LIBS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE)
+$(A1)/$(1)/fresh.hash: $(A1_RTL) $(BUILD)/$(1)/synth/$(1).v designs/$(1).json constraints/$(1)/func.sdc tools/synth.tcl tools/synthesis.mk
+$(A1)/$(1)/fresh.hash: private HASH_WORDS = $$(SLOW_LIBS) $$($(1)_MACRO_LIBS) $$($(1)_BLACKBOXES) $$(SYNTH_DONT_USE)
+$(A1)/$(1)/fresh/$(1).v: $(A1)/$(1)/fresh.hash
+	rm -rf $(A1)/$(1)/fresh && mkdir -p $(A1)/$(1)/fresh
+	$$(call run_synthesis,$(1),$(A1)/$(1)/fresh,$$(call a1_sources,$(1)),$$($(1)_BLACKBOXES),$$($(1)_MACRO_LIBS),$(BUILD)/$(1)/synth/choices.txt)
+
+# The A1 netlist keeps A0's cells for every point whose logic the changes
+# leave alone, so that sign-off compares the A1 layout's A0 cells with
+# themselves. A new synthesis of the same logic can take another form,
+# which the equivalence check may fail to decide.
+$(A1)/$(1)/synth.hash: $(A1)/$(1)/fresh/$(1).v $(BUILD)/$(1)/synth/$(1).v $$($(1)_SOURCES) $(A1_RTL) tools/keep_unchanged.py tools/synthesis.mk
+$(A1)/$(1)/synth.hash: private HASH_WORDS = $$(SLOW_LIBS) $$($(1)_MACRO_LIBS)
 $(A1)/$(1)/synth/$(1).v: $(A1)/$(1)/synth.hash
 	rm -rf $(A1)/$(1)/synth && mkdir -p $(A1)/$(1)/synth
-	$$(call run_synthesis,$(1),$(A1)/$(1)/synth,$$(call a1_sources,$(1)),$$($(1)_BLACKBOXES),$$($(1)_MACRO_LIBS),$(BUILD)/$(1)/synth/choices.txt)
+	$$(call run_keep_unchanged,$(1),$(BUILD)/$(1)/synth,$$($(1)_SOURCES),$(A1)/$(1)/fresh,$$(call a1_sources,$(1)),$(A1)/$(1)/synth,$$($(1)_MACRO_LIBS),$$(REAL_BUILD)/a1/$(1)/synth/proof)
 .PHONY: a1-$(1)-synth
 a1-$(1)-synth: $(A1)/$(1)/synth/$(1).v
 a1-synth: a1-$(1)-synth
