@@ -332,17 +332,43 @@ are taken over, so the patch adds two gates to the lookup request path, and
 the kept entries add five to six gate levels between the grant counter and
 the accept gate. *Runs* records the timing that results.
 
-The A1 sources are synthesized like A0 (the choices of the A0 run are given
-to synthesis), so that their unchanged arithmetic keeps its form and sign-off
-can prove the A1 layout against them. Their cell counts are these:
+The A1 netlist that sign-off compares with the A1 layout keeps A0's
+synthesized cells wherever the changes do not reach. Its compare points are
+the input pins of registers, clock gates and macros and the output bits. A
+point keeps its cone of the A0 netlist, cell for cell and name for name, when
+its cone in the elaborated sources is the same in A0 and A1, with registers
+taken by their source names. Every other point takes its cone from a new
+synthesis of the A1 sources, which is built like A0 (with the choices of the
+A0 run), and those cells are renamed with the prefix ``a1``. All such cones
+run through the changed modules (``hn_bank``, ``hn_bank_grants``,
+``hn_filter_group`` and ``hn_filter_update_fifo``), so only their logic is
+built anew. The A0 synthesis itself is not run again. A new synthesis of
+unchanged logic can still take another form than A0's, as the bank's
+popcount of a lookup result's presence and the filter's write-data parity
+trees did, and sign-off's equiv could not decide such points against the A0
+cells of the A1 layout. The netlist is proved equal to the A1 sources before
+it takes its place.
 
-=========  =====================  =====================
-Partition  A0 cells (registers)   A1 cells (registers)
-=========  =====================  =====================
-bank       21,944 (5,701)         22,026 (5,703)
-filter     28,042 (7,077)         29,012 (7,077)
-=========  =====================  =====================
+``make THREADS=8 a1-synth`` at e58a898 gave these netlists. The A1 netlist
+holds more cells than either synthesis, because each new cone is copied
+whole, with the logic that it shares with kept cones, so its count does not
+measure the metal-only change.
+
+=========  ==============  ===============  ===================  =================
+Partition  A0 cells        New synthesis    Points that keep     A1 netlist cells
+           (registers)     (registers)      A0's cone            (A0's)
+=========  ==============  ===============  ===================  =================
+bank       21,944 (5,701)  22,026 (5,703)   11,190 of 12,148     27,145 (17,133)
+filter     28,042 (7,077)  29,012 (7,077)   16,718 of 17,222     29,158 (25,049)
+=========  ==============  ===============  ===================  =================
+
+Sign-off's equiv then decides every point of the A1 layouts built at
+e58a898 (``signoff run signoff/LEVEL.toml -D stepping=a1 --only rtl,equiv``).
+It proved the bank's 5,787 register next states, 311 outputs and 144 macro
+inputs in 48 s, and the filter's 7,208 next states, 460 outputs and 2,224
+macro inputs in 63 s. Against the new synthesis alone it had left the bank's
+``count_value[1:4]`` and 28 of the filter's write-data parity bits
+undecided. The rtl check passed on both layouts.
 
 The register lists of A0 and A1 are equal, name by name, but for the bank's
-two flags. The cell counts move because synthesis restructures the logic
-around the changed signals, and they do not measure the metal-only change.
+two flags.
