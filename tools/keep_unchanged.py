@@ -107,6 +107,7 @@ class Sources:
             return self.number(("register", self.register_names[bit]))
         if not kind.startswith("$"):
             return self.number(("box", name, pin, index))
+        parameters = tuple(sorted(cell["parameters"].items()))
         signed = cell["parameters"].get("A_SIGNED", "0").strip("0") != ""
 
         def operand(name, position):
@@ -117,19 +118,19 @@ class Sources:
 
         # bitwise cells by bit, so that a changed bit of a word spares the others
         if kind in BITWISE:
-            return self.number((kind, tuple(operand(name, index) for name in sorted(links) if name != "Y")))
+            return self.number((kind, parameters, tuple(operand(name, index) for name in sorted(links) if name != "Y")))
         if kind == "$mux":
-            return self.number((kind, operand("A", index), operand("B", index), self.bit(links["S"][0])))
+            return self.number((kind, parameters, operand("A", index), operand("B", index), self.bit(links["S"][0])))
         if kind == "$pmux":
             width = len(links["A"])
             cases = tuple(self.bit(links["B"][case * width + index]) for case in range(len(links["S"])))
-            return self.number((kind, operand("A", index), cases, tuple(self.bit(bit) for bit in links["S"])))
+            return self.number((kind, parameters, operand("A", index), cases, tuple(self.bit(bit) for bit in links["S"])))
         operands = tuple(
             (name, tuple(self.bit(bit) for bit in bits))
             for name, bits in sorted(links.items())
             if cell["port_directions"].get(name) == "input"
         )
-        return self.number((kind, tuple(sorted(cell["parameters"].items())), operands, index))
+        return self.number((kind, parameters, operands, index))
 
     def register(self, source, pin):
         bit = self.named.get(source)
