@@ -134,9 +134,10 @@ proc patch_free_flop {block anchor} {
 #   tap PORT INST/PIN     the port reads the net on that pin, after the drives
 #   tap PORT register NAME [PIN]  the port reads the net on a register bit's
 #                         pin, QN unless another is named
-#   flop NEXT STATE NAME  a spare flip-flop takes the patch's output NEXT at
-#                         its data input, its QN is the patch's input STATE,
-#                         and it takes the name NAME of the A1 register
+#   flop NEXT STATE NAME [NEAR]  a spare flip-flop, the free one nearest
+#                         the instance NEAR if given, takes the patch's output
+#                         NEXT at its data input, its QN is the patch's input
+#                         STATE, and it takes the name NAME of the A1 register
 proc patch_apply {label netlist points} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -217,15 +218,24 @@ proc patch_apply {label netlist points} {
   }
 
   # the patch's registers go to the free spare flip-flops nearest the middle
-  # of what it touches, which stay on their clock and scan chain
+  # of what it touches, or nearest the instance that a point names, and stay
+  # on their clock and scan chain
   set anchor [patch_anchor $anchors]
   lassign $anchor x_anchor y_anchor
   foreach point $points {
-    lassign $point kind next state register
+    lassign $point kind next state register near
     if {$kind ne "flop"} {
       continue
     }
-    set flop [patch_free_flop $block $anchor]
+    if {$near ne ""} {
+      set near_inst [$block findInst $near]
+      if {$near_inst eq "NULL"} {
+        error "patch: no instance $near to place $register by"
+      }
+      set flop [patch_free_flop $block [$near_inst getLocation]]
+    } else {
+      set flop [patch_free_flop $block $anchor]
+    }
     set spare [$flop getName]
     lappend ::patch_used $spare
     $flop setDoNotTouch 0
@@ -314,6 +324,26 @@ proc patch_apply {label netlist points} {
     dict set reached $net_name [list $place]
   }
 
+  # clusters that the patch's hand-placed gates name, and how many of each
+  # kind those gates still need there
+  set hinted {}
+  set reserved [dict create]
+  foreach cell $cells {
+    lassign $cell cell_name base
+    if {![regexp {^u_last_([a-z]+)_} $cell_name -> cluster]} {
+      continue
+    }
+    foreach candidate $free {
+      if {[string match "spare_${cluster}*" [[lindex $candidate 1] getName]]} {
+        if {[lsearch -exact $hinted "spare_${cluster}*"] < 0} {
+          lappend hinted "spare_${cluster}*"
+        }
+        dict incr reserved [list "spare_${cluster}*" $base]
+        break
+      }
+    }
+  }
+
   set internal [dict create]
   set counts [dict create]
   set farthest 0
@@ -348,12 +378,39 @@ proc patch_apply {label netlist points} {
     set x_target [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
     set y_target [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
 
+    # A hand-placed gate named u_last_CLUSTER_* takes a spare of the cluster
+    # laid for it, where the layout has one. Other gates take a cluster's
+    # spares only beyond those that its named gates still need.
+    set cluster_prefix ""
+    if {[regexp {^u_last_([a-z]+)_} $cell_name -> cluster] && [lsearch -exact $hinted "spare_${cluster}*"] >= 0} {
+      set cluster_prefix "spare_${cluster}*"
+    }
+
     set best -1
     set best_distance 0
     for {set index 0} {$index < [llength $free]} {incr index} {
       lassign [lindex $free $index] kind inst x y
       if {$kind ne $base} {
         continue
+      }
+      set spare_name [$inst getName]
+      if {$cluster_prefix ne ""} {
+        if {![string match $cluster_prefix $spare_name]} {
+          continue
+        }
+      } else {
+        set held 0
+        dict for {key count} $reserved {
+          lassign $key prefix kind_reserved
+          if {$kind_reserved eq $base && [string match $prefix $spare_name]} {
+            set left [llength [lsearch -all -inline -glob [lmap candidate $free {
+              expr {[lindex $candidate 0] eq $base ? [[lindex $candidate 1] getName] : ""}}] $prefix]]
+            set held [expr {$left <= $count}]
+          }
+        }
+        if {$held} {
+          continue
+        }
       }
       set distance [expr {abs($x - $x_target) + abs($y - $y_target)}]
       if {$best < 0 || $distance < $best_distance} {
@@ -366,6 +423,9 @@ proc patch_apply {label netlist points} {
     }
     lassign [lindex $free $best] kind spare x y
     set free [lreplace $free $best $best]
+    if {$cluster_prefix ne ""} {
+      dict incr reserved [list $cluster_prefix $base] -1
+    }
     lappend ::patch_used [$spare getName]
     dict incr counts $base
     set farthest [expr {max($farthest, abs($x - $x_anchor) + abs($y - $y_anchor))}]
