@@ -107,7 +107,8 @@ $(BUILD)/$(1)/cts.hash: private HASH_WORDS = $$(FLOW_DONT_USE) $$(CLOCK_TREE_ARG
 $$($(1)_RESULTS)/4_cts.odb: $(BUILD)/$(1)/cts.hash
 	$$(call ORFS_FINISH,$(1),$$($(1)_WORK)) do-cts
 
-$(BUILD)/$(1)/grt.hash: $$($(1)_RESULTS)/4_cts.odb
+# a level's own files hold the hooks of global route
+$(BUILD)/$(1)/grt.hash: $$($(1)_RESULTS)/4_cts.odb $(wildcard flow/$(1)/*)
 $$($(1)_RESULTS)/5_1_grt.odb: $(BUILD)/$(1)/grt.hash
 	$$(call ORFS_FINISH,$(1),$$($(1)_WORK)) do-5_1_grt
 
