@@ -23,7 +23,10 @@ export PLACE_PINS_ARGS = -corner_avoidance 2
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.2
 
-# spare kits beside the grant counts and the two highest entries, which the
-# A1 change of kept entries patches
-export SPARE_NEAR = u_grants.* *g_entry*3[01]*.u_entry.*
-export SPARE_NEAR_KITS = 6
+# the A1 change of kept entries: the allocation's own accept buffers and
+# spare clusters at the points that the patch gates
+export SPARE_CLUSTERS_TCL = $(FLOW_OWN)/hn_bank/eco_points.tcl
+
+# global route repairs to a margin on the paths that the A1 patch lengthens
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_OWN)/hn_bank/eco_margin.sdc
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_OWN)/hn_bank/eco_margin_off.tcl
