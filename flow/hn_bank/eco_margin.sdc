@@ -1,12 +1,12 @@
 # Implementation margin for the A1 patch of kept entries, on the A0 paths
 # that the patch lengthens. Global route's repair works to it, and it is
 # taken out again before that stage writes its constraints, so that no later
-# stage, view or sign-off reads it. Each value is the delay of the patch's
-# gates at that point, from the A1 runs recorded under Runs.
+# stage, view or sign-off reads it.
 
-# net, and the margin in ps: the read grant request passes an inverter and
-# a NAND2 of the patch, and the accept gate's room arrives later than A0's
-# zero test
+# net and margin in ps: the read grant request passes an inverter and a
+# NAND2 of the patch (65 ps), and the patch's room, formed from registers in
+# four levels, reaches the accept gate 72 ps after A0's zero test of the
+# margin
 set ::eco_margins {
   _06428_ 65
   _05880_ 75

@@ -1,8 +1,5 @@
-# The bank's layout is made ready for the A1 change of kept entries: the
-# allocation of the entries takes its accept from buffers of its own, and
-# spare clusters stand at the points that the patch gates. Sourced by the
-# spares step after global placement, where the netlist is still the one
-# that synthesis wrote.
+# Run by the spares step after global placement. Cells and nets still carry
+# synthesis's names there, though placement's repair has buffered some nets.
 
 proc eco_inst_name {inst} {
   return [string map {\\ {}} [$inst getName]]
