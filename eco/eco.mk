@@ -44,7 +44,9 @@ u_group1_PATCH := WANT_LOW=4
 u_group2_PATCH := WANT_LOW=10
 u_group3_PATCH := WANT_LOW=11
 
-$(A1)/patch/kept.v: $(PATCH_SOURCES) eco/bank_reserved_entries_delta.sv eco/bank_reserved_entries.sdc tools/patch_synth.tcl tools/synthesis.mk
+# the bank's patch also takes the stronger gates, AOI21 and AOI221 of its clusters
+$(A1)/patch/kept.v: PATCH_CELLS += $(foreach cell,NAND2x2 NOR2x2 INVx3 INVx4 AOI21x1 AOI221x1,$(cell)_ASAP7_75t_R)
+$(A1)/patch/kept.v: $(PATCH_SOURCES) eco/bank_reserved_entries_delta.sv eco/bank_reserved_entries.sdc tools/patch_synth.tcl tools/synthesis.mk eco/eco.mk
 	mkdir -p $(@D)
 	$(call run_patch_synthesis,bank_reserved_entries_eco,$(PATCH_SOURCES) eco/bank_reserved_entries_delta.sv,$@,eco/bank_reserved_entries.sdc)
 
