@@ -3,10 +3,11 @@
 # taken out again before that stage writes its constraints, so that no later
 # stage, view or sign-off reads it.
 
-# net and margin in ps: the read grant request passes an inverter and a
-# NAND2 of the patch (65 ps), and the patch's room, formed from registers in
-# four levels, reaches the accept gate 72 ps after A0's zero test of the
-# margin
+# net and margin in ps, each the delay that the patch added at the point in
+# the layout before this margin, rounded up: the read grant request passes an
+# inverter and a NAND2 of the patch (65 ps), and the patch's room, formed from
+# registers in four levels, reached the accept gate 72 ps after A0's zero
+# test of the margin
 set ::eco_margins {
   _06428_ 65
   _05880_ 75
