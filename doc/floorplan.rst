@@ -267,16 +267,16 @@ with a tie cell holding their inputs low. The spare flip-flop is clocked by
 the A1 stepping adds no clock sink.
 
 The mix and the places follow the cost of the A1 changes (*Plan of the
-slice*, *A1 stepping*). Besides the grid, kits stand in clusters of two
-columns beside the logic that each change patches: six beside the bank's
-grant counts (``u_grants``) and six beside its entries 30 and 31, and six
-beside each filter group's update queues. The top has no A1 change and only
-its grid.
+slice*, *A1 stepping*). Besides the grid, the bank has nine clusters at the
+points of its patch, each holding the cells that the patch's gates take
+there (*Plan of the slice*, *Metal-only patch*), and kits stand in clusters
+of two columns, six beside each filter group's update queues. The top has no
+A1 change and only its grid.
 
 =========  =====  ========  ==========  ====================  =========================
-Level      Grid   Clusters  Two-input   Inverters and AOI22   A1 change needs
+Level      Grid   Clusters  Two-input   Inverters and AOI     A1 change needs
 =========  =====  ========  ==========  ====================  =========================
-hn_bank    90     2 x 6     408         204 and 102           57 (44, 12 and 1)
+hn_bank    90     9         391         207 and 101           84 (40, 33 and 11)
 hn_filter  216    4 x 6     960         480 and 240           121 (90, 25 and 6),
                                                               29 to 31 in each group
 =========  =====  ========  ==========  ====================  =========================

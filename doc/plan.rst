@@ -272,7 +272,9 @@ alternate only while both can be granted.
 At most two kept entries are open, so the margin is compared only with 1 to
 4, and the unused write-back grants only with 0 and 1. The two flags follow
 the write-back grant count's steps, and the assertion
-``unused_write_small`` holds them to the count.
+``unused_write_small`` holds them to the count. The accept room, the read
+room and the read grant room therefore depend on registers alone, and a read
+room implies the accept room of any request in the stage.
 
 Update priority
 ~~~~~~~~~~~~~~~
@@ -290,47 +292,88 @@ Each change is written as a delta module, which takes A0 registers and A0
 nets under their RTL names and drives the loads of the A0 nets that the change
 alters (``eco/*_delta.sv``). A second module around it gives each port the
 polarity in which the routed A0 netlist holds that net, and reads registers
-at their flip-flops' QN pins. Synthesis maps that module onto the spare kit
-alone (NAND2x1, NOR2x1, INVx2, AOI22x1 and XOR2x2 at RVT), for delay between
-the arrival and required times that the routed A0 database gives its points
-at the slow corner (``eco/*.sdc``).
+at their flip-flops' QN pins. Synthesis maps that module onto the spare cells
+alone (NAND2x1, NOR2x1, INVx2, AOI22x1 and XOR2x2 at RVT, and for the bank
+also the cells of its clusters below), for delay between the arrival and
+required times that the routed A0 database gives its points at the slow
+corner (``eco/*.sdc``).
 
 A script per change (``eco/bank_reserved_entries.tcl``,
 ``eco/filter_update_priority.tcl``) ties the patch to the routed A0 database
 of its level by four kinds of point: a root whose every load the patch takes
 over (its A0 driver moves to a net of its own, which the patch may still
 read), load pins moved to a patch output, taps of A0 nets and register pins,
-and spare flip-flops for the A1 registers. The points name cells of the
-frozen database, and the script stops on a name that is missing.
-The last gates before the bank's accept gate, read grant request and
-allocation fanout are instantiated in the patch module and kept, so that the
-late inputs pass through two gates, and synthesis forms the rest early.
-``eco/patch.tcl`` then takes each gate from the free spare of its kind
-nearest the middle of the gates and pins that it drives and of the frozen
-cells that drive it, placing the patch from its outputs back to its inputs.
-The spares' inputs leave their tie nets for the patch's nets, and the
-touched nets are routed again in an incremental global route and a detailed
-route. No instance is added, moved or resized, and the clock tree is not
-touched. ``make NAME-a1`` writes the A1 database, then runs the ordinary
-finish (extraction, final report, netlist and GDS) as the flow variant
-``a1``.
+and spare flip-flops for the A1 registers. The filter's points name cells of
+the frozen database, and each script stops on a point that it cannot find.
+``eco/patch.tcl`` then takes each
+gate from the free spare of its kind nearest the middle of the gates and pins
+that it drives and of the frozen cells that drive it, placing the patch from
+its outputs back to its inputs. The spares' inputs leave their tie nets for
+the patch's nets, and the touched nets are routed again in an incremental
+global route and a detailed route. No instance is added, moved or resized,
+and the clock tree is not touched. ``make NAME-a1`` writes the A1 database,
+then runs the ordinary finish (extraction, final report, netlist and GDS) as
+the flow variant ``a1``.
 
-=========  ===============  =====  =========  =========  =====  ====  ======  ===========
-Level      Change           Flops  Two-input  Inverters  AOI22  XOR2  Total   Nets routed
-=========  ===============  =====  =========  =========  =====  ====  ======  ===========
-bank       kept entries     2      52         24         6      0     84      143
-filter     update priority  0      144        42         3      4     193     328
-=========  ===============  =====  =========  =========  =====  ====  ======  ===========
+The bank's A0 layout is made for its change, and its patch gates the change
+where the inputs arrive early:
 
-The filter's patch is one per group, 47 to 49 gates each. The bank uses 84
-of the 1,020 cells of its 102 spare sites, and the filter 193 of 2,400.
-The points were found against the routed A0 netlists by simulating them and
-the synthesized A1 netlists from random register states. Each A1 netlist is
-proved equal to the A1 sources (``make a1-eqcheck``), which found two wrong
-points that random states had missed. The roots of each filter group's four lookup wants
-are taken over, so the patch adds two gates to the lookup request path, and
-the kept entries add five to six gate levels between the grant counter and
-the accept gate. *Runs* records the timing that results.
+* The room of the accept gate and the two read rooms are formed from
+  registers in four levels (the margin, the kept entries' valid flip-flops,
+  the stage's class and the two flags), and the A0 zero test of the margin is
+  not read.
+* A read room implies the room of the request in the stage, so the read
+  grant request tells a new request from the accept gate's request and credit
+  terms, and does not wait for ``accept_new``. A0's read request passes an
+  inverter and a NAND2 of the patch.
+* After global placement, the loads of accept and its complement that reach
+  only the entry groups are moved to buffers of their own
+  (``accept_alloc_buffer``, ``accept_n_alloc_buffer``). The patch gives
+  entries 0 to 29 its accept at these two buffers' inputs.
+* Spare clusters stand at the patch's points, laid after global placement by
+  ``flow/hn_bank/eco_points.tcl``. A gate of the patch named
+  ``u_last_CLUSTER_*`` takes a spare of that cluster, and each cluster holds
+  the cells that its gates take, so that no gate of the room or the grant
+  request waits on a wire of the grid. The stage's class, the kept entries'
+  valid bits and accept, far from the room, are read through gates beside
+  their drivers, so that the patch's long wires load none of them.
+* Global route repairs to a margin through the read grant request (65 ps)
+  and the margin's zero test (75 ps), about the delay that the patch adds at
+  each. The margin is taken out before the stage writes its constraints, so
+  the later stages, the views, the hand-off and sign-off never read it.
+* The points are found by query. Nets keep the names that synthesis wrote,
+  repair keeps such a name on the driver's side, and each pin is named once:
+  a root's loads move to the patch and its A0 driver is tapped.
+
+=========  ======================================  =======================================
+Cluster    Beside                                  Cells
+=========  ======================================  =======================================
+stage      the stage's class flip-flop             INVx2, INVx4
+kept       the valid flip-flops of entries 30, 31  2 INVx2, 2 INVx3, NAND2x2
+room       the margin's flip-flops, accept gate    8 NAND2x2, 4 NOR2x2, 5 INVx2, 2 AOI22x1,
+                                                   2 AOI21x1, 5 AOI221x1, 2 SDFHx1
+request    the read grant request's driver         INVx2
+read       the read grant request's loads          2 INVx2, 4 NAND2x2
+alloc      the allocation's accept buffers         3 INVx2, AOI21x1, NOR2x2
+index      the kept entries' allocation roots,     10 INVx2, 6 NAND2x2, 7 NOR2x2, AOI22x1
+           the payload write index
+=========  ======================================  =======================================
+
+=========  ===============  =====  =========  =========  ===  ====  ======  ===========
+Level      Change           Flops  Two-input  Inverters  AOI  XOR2  Total   Nets routed
+=========  ===============  =====  =========  =========  ===  ====  ======  ===========
+bank       kept entries     2      40         33         11   0     86      135
+filter     update priority  0      144        42         3    4     193     328
+=========  ===============  =====  =========  =========  ===  ====  ======  ===========
+
+The filter's patch is one per group, 47 to 49 gates each. The bank uses 86
+of the 881 spare cells of its 90 grid sites and nine clusters, every cluster
+cell among them, and the filter 193 of 2,400. The filter's points were found
+against the routed A0 netlist by simulating it and the synthesized A1
+netlist from random register states. Each A1 netlist is proved equal to the
+A1 sources (``make a1-eqcheck``). The roots of each filter group's four lookup
+wants are taken over, so the patch adds two gates to the lookup request path.
+*Runs* records the timing that results.
 
 The A1 sources are synthesized like A0 (the choices of the A0 run are given
 to synthesis), so that their unchanged arithmetic keeps its form and sign-off

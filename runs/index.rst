@@ -433,3 +433,23 @@ variants in the build folder and changed no committed setting.
      - n/a
      - not run
      - 102,071 (75%)
+   * - :doc:`hn_bank_eco_ready`
+     - hn_bank
+     - e672a67
+     - GDS, sign-off of slack, electrical, placement and ir (PARTIAL)
+     - +24.7 / +28.9
+     - 0
+     - +5.0
+     - 1
+     - 0
+     - 4,572 (46%)
+   * - :doc:`hn_bank_eco_ready`
+     - hn_bank
+     - A1 on e672a67
+     - A1 patch, GDS, sign-off of slack, electrical and frozen (FAIL, a stale pending row)
+     - +26.1 / +28.9
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 4,572 (46%)
