@@ -185,16 +185,21 @@ base layers (``make xor``)      n/a                       identical on 16 layers
 At release 1.0 the figures were A0 +24.1 and +5.3 ps, A1 -161.3 and +5.3 ps,
 and drop 0.361% and 0.346%.
 
+A third run on the A1 layout, ``--only rtl,equiv,gatesim``, passed rtl (7 of
+7, five of 17,646 compare points on random cycles) and gatesim (24 of 24),
+and left equiv open on its pending row alone: ``count_value[1:4]``
+undecided against the A1 synthesis, as at 1.0.
+
 Not run or not met
 ------------------
 
 * ``hn_bank-a1:slack:setup/func/SS`` in ``signoff/pending`` is now stale
   and fails the slack check of the A1 bank until it is removed.
-* No whole sign-off ran on either stepping: drc, lvs, mutants, gatesim, rtl,
-  equiv against the A1 synthesis and the record check were not run here. The
-  A1 synthesis (``count_value[1:4]``) was not touched.
+* No whole sign-off ran on either stepping: drc, lvs, mutants, structure,
+  the clocks and the record check were not run here, nor gatesim, rtl and
+  equiv on A0.
 * The bank's views, the top and the flat timing were not built again on the
   new bank. ``runs/signoff.csv`` and the README keep the figures of 1.0.
 * The patch synthesis warns (FLOW-064) that in runs from power-up the payload
   index's cells give x where the text has a value, since both arms of a
-  choice agree; sign-off's gate simulation of A1 was not run to see it.
+  choice agree. Sign-off's gate simulation of A1 passed from every start.
