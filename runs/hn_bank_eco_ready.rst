@@ -188,7 +188,9 @@ and drop 0.361% and 0.346%.
 A third run on the A1 layout, ``--only rtl,equiv,gatesim``, passed rtl (7 of
 7, five of 17,646 compare points on random cycles) and gatesim (24 of 24),
 and left equiv open on its pending row alone: ``count_value[1:4]``
-undecided against the A1 synthesis, as at 1.0.
+undecided against the A1 synthesis, as at 1.0. On the A0 layout, whose
+netlist gained the two accept buffers, ``--only rtl,equiv`` passed both
+(equiv 6 of 6, rtl 7 of 7).
 
 Not run or not met
 ------------------
@@ -196,8 +198,7 @@ Not run or not met
 * ``hn_bank-a1:slack:setup/func/SS`` in ``signoff/pending`` is now stale
   and fails the slack check of the A1 bank until it is removed.
 * No whole sign-off ran on either stepping: drc, lvs, mutants, structure,
-  the clocks and the record check were not run here, nor gatesim, rtl and
-  equiv on A0.
+  the clocks and the record check were not run here, nor gatesim on A0.
 * The bank's views, the top and the flat timing were not built again on the
   new bank. ``runs/signoff.csv`` and the README keep the figures of 1.0.
 * The patch synthesis warns (FLOW-064) that in runs from power-up the payload
