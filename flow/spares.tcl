@@ -11,7 +11,16 @@ set vt $::env(SPARE_VT)
 # the mix follows what a change costs in gates: the A1 changes mapped onto
 # the kit took mostly NAND2, NOR2 and inverters (plan, A1 stepping)
 set kit {SDFHx1 TIELOx1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx2 INVx2 AOI22x1 XOR2x2}
-set masters [lmap cell $kit {$db findMaster ${cell}_ASAP7_75t_$vt}]
+
+# a cell of a cluster may name its own Vt after a colon (NAND2x2:SL)
+proc spare_master {cell} {
+  lassign [split $cell :] name cell_vt
+  if {$cell_vt eq ""} {
+    set cell_vt $::env(SPARE_VT)
+  }
+  [ord::get_db] findMaster ${name}_ASAP7_75t_$cell_vt
+}
+set masters [lmap cell $kit {spare_master $cell}]
 
 set site_area 0.0
 foreach master $masters {
@@ -122,7 +131,7 @@ foreach cluster $clusters {
   if {[lsearch -glob $cells TIELO*] < 0} {
     set cells [linsert $cells 0 TIELOx1]
   }
-  set cluster_masters [lmap cell $cells {$db findMaster ${cell}_ASAP7_75t_$vt}]
+  set cluster_masters [lmap cell $cells {spare_master $cell}]
   if {"NULL" in $cluster_masters || "" in $cluster_masters} {
     error "spares: cluster $name names a cell that the library lacks: $cells"
   }
@@ -146,10 +155,11 @@ foreach site $sites {
   if {$site_kit eq ""} {
     set site_kit $kit
   }
-  set site_masters [lmap cell $site_kit {$db findMaster ${cell}_ASAP7_75t_$vt}]
+  set site_masters [lmap cell $site_kit {spare_master $cell}]
   set low [odb::dbNet_create $block ${prefix}_low]
   set index 0
   foreach cell $site_kit master $site_masters {
+    set cell [lindex [split $cell :] 0]
     set inst [odb::dbInst_create $block $master ${prefix}_[string tolower [string range $cell 0 end-2]]_$index]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
