@@ -137,7 +137,10 @@ proc patch_free_flop {block anchor} {
 #   flop NEXT STATE NAME  a spare flip-flop takes the patch's output NEXT at
 #                         its data input, its QN is the patch's input STATE,
 #                         and it takes the name NAME of the A1 register
-proc patch_apply {label netlist points} {
+# The gates come from the spares whose names match pool, or, where pool
+# pairs patterns of gate names with patterns of spare names, from those of
+# the first pair that matches the gate.
+proc patch_apply {label netlist points {pool spare_*}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells [patch_read $netlist]
@@ -348,11 +351,18 @@ proc patch_apply {label netlist points} {
     set x_target [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
     set y_target [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
 
+    set spares [lindex $pool 0]
+    foreach {cell_pattern spare_pattern} [expr {[llength $pool] > 1 ? $pool : {}}] {
+      if {[string match $cell_pattern $cell_name]} {
+        set spares $spare_pattern
+        break
+      }
+    }
     set best -1
     set best_distance 0
     for {set index 0} {$index < [llength $free]} {incr index} {
       lassign [lindex $free $index] kind inst x y
-      if {$kind ne $base} {
+      if {$kind ne $base || ![string match $spares [$inst getName]]} {
         continue
       }
       set distance [expr {abs($x - $x_target) + abs($y - $y_target)}]
@@ -362,7 +372,7 @@ proc patch_apply {label netlist points} {
       }
     }
     if {$best < 0} {
-      error "patch: $label has no free spare $base left"
+      error "patch: $label has no free spare $base left for $cell_name among $spares"
     }
     lassign [lindex $free $best] kind spare x y
     set free [lreplace $free $best $best]
