@@ -22,7 +22,12 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.2
 
-# spare kits beside each group's update queues, whose counts the A1 change of
-# the arbiter's priority reads
-export SPARE_NEAR = u_group0.g_update* u_group1.g_update* u_group2.g_update* u_group3.g_update*
-export SPARE_NEAR_KITS = 6
+# spare clusters at the points of the A1 update priority
+export SPARE_CLUSTERS_TCL = $(FLOW_OWN)/hn_filter/spare_clusters.tcl
+
+# The layout times the paths through the lookup want roots against a
+# tighter target than the sign-off, with room for the gate that A1 puts on
+# each root. The views, the sign-off and the hand-off keep func.sdc.
+export LEVEL_SDC = $(FLOW_OWN)/hn_filter/implementation.sdc
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_OWN)/hn_filter/margin.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_OWN)/hn_filter/margin.tcl
