@@ -38,19 +38,25 @@ $(foreach level,hn_bank hn_filter,$(eval $(call a1_synth_level,$(level))))
 # mapped onto the spare kit, then the ordinary finish of a FLOW_VARIANT a1
 PATCH_CELLS := $(foreach cell,NAND2x1 NOR2x1 INVx2 AOI22x1 XOR2x2 BUFx2,$(cell)_ASAP7_75t_R)
 PATCH_SOURCES := rtl/hn_pkg.sv
-# the polarity in which each filter group holds the nets that its patch reads
-u_group0_PATCH := WANT_LOW=11
-u_group1_PATCH := WANT_LOW=4
-u_group2_PATCH := WANT_LOW=10
-u_group3_PATCH := WANT_LOW=11
+# The filter's patch takes x2 gates from the clusters laid at its points.
+# Each group's settings give its count of want roots and the polarity in
+# which the routed A0 group holds the roots and the update wants, as
+# eco/filter_update_priority.tcl finds them by query (and checks).
+FILTER_PATCH_CELLS := $(foreach cell,NAND2x2 NOR2x2 INVx2 AND2x2 OR2x2 BUFx2,$(cell)_ASAP7_75t_SL)
+u_group0_PATCH := ROOTS=4 WANT_LOW=15 UPDATE_LOW=10
+u_group1_PATCH := ROOTS=4 WANT_LOW=4 UPDATE_LOW=0
+u_group2_PATCH := ROOTS=4 WANT_LOW=10 UPDATE_LOW=2
+u_group3_PATCH := ROOTS=5 WANT_LOW=23 UPDATE_LOW=15
 
 $(A1)/patch/kept.v: $(PATCH_SOURCES) eco/bank_reserved_entries_delta.sv eco/bank_reserved_entries.sdc tools/patch_synth.tcl tools/synthesis.mk
 	mkdir -p $(@D)
 	$(call run_patch_synthesis,bank_reserved_entries_eco,$(PATCH_SOURCES) eco/bank_reserved_entries_delta.sv,$@,eco/bank_reserved_entries.sdc)
 
+$(A1)/patch/u_group%.v: PATCH_CELLS = $(FILTER_PATCH_CELLS)
 $(A1)/patch/u_group%.v: $(PATCH_SOURCES) eco/filter_update_priority_delta.sv eco/filter_update_priority.sdc tools/patch_synth.tcl tools/synthesis.mk eco/eco.mk
 	mkdir -p $(@D)
 	$(call run_patch_synthesis,filter_update_priority_eco,$(PATCH_SOURCES) eco/filter_update_priority_delta.sv,$@,eco/filter_update_priority.sdc,$(u_group$*_PATCH))
+	echo '$(u_group$*_PATCH)' > $(@:.v=.params)
 
 hn_bank_PATCH_NETLISTS := $(A1)/patch/kept.v
 hn_filter_PATCH_NETLISTS := $(foreach group,0 1 2 3,$(A1)/patch/u_group$(group).v)

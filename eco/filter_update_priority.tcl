@@ -1,41 +1,96 @@
 # A1 update priority on the routed A0 filter, in spare gates, one patch for
-# each group. Each group's lookup wants get new drivers at their roots. In
-# u_group2 the want of bank 1 is merged into the pick, so its ready and
-# unlocked term is the root that is taken over.
+# each group. The roots of the lookup wants and the update wants are found
+# by query, since repair renames and rebuffers them from layout to layout,
+# and each must hold the polarity that the group's patch was built for
+# (eco/eco.mk).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/5_route.odb ../base/5_route.sdc
 source $::env(PROJECT_DIR)/eco/patch.tcl
+source $::env(PROJECT_DIR)/flow/hn_filter/priority_points.tcl
 
-set roots {
-  u_group0 {_31930_/Y remap12181/Y remap12183/Y _34866_/Y}
-  u_group1 {remap8177/Y _36115_/Y _36068_/Y _35976_/Y}
-  u_group2 {remap8222/Y _33273_/Y _33152_/Y _33158_/Y}
-  u_group3 {_31544_/Y remap12171/Y _31676_/Y remap12167/Y}
-}
-set update_wants {
-  u_group0 {_34895_/Y _34907_/Y _34883_/Y _34919_/Y}
-  u_group1 {_35808_/Y _35836_/Y _35823_/Y _35794_/Y}
-  u_group2 {_32955_/Y _32942_/Y _32929_/Y _32912_/Y}
-  u_group3 {_31691_/Y _31715_/Y _31727_/Y _31703_/Y}
+proc patch_settings {path} {
+  set file [open $path]
+  set settings [dict create]
+  foreach word [split [string trim [read $file]]] {
+    lassign [split $word =] name value
+    dict set settings $name $value
+  }
+  close $file
+  return $settings
 }
 
-foreach group {u_group0 u_group1 u_group2 u_group3} {
+set block [ord::get_db_block]
+set faults {}
+set found_settings {}
+foreach group {0 1 2 3} {
+  set label u_group$group
+  set settings [patch_settings $::env(PATCH_DIR)/$label.params]
+  set points [priority_points $group]
+
+  # every root of a lookup want is gated, in bank order
+  set roots {}
+  set want_low 0
+  dict for {bank pins} [dict get $points lookup_want] {
+    foreach pin $pins {
+      set want_low [expr {$want_low | [priority_low $group lookup_want $bank $pin] << [llength $roots]}]
+      lappend roots $pin
+    }
+  }
+
+  # one root of each update want, the first that holds the want itself
+  set update_wants {}
+  set update_low 0
+  dict for {bank pins} [dict get $points update_want] {
+    set chosen ""
+    foreach pin $pins {
+      if {![catch {priority_low $group update_want $bank $pin} low]} {
+        set chosen $pin
+        set update_low [expr {$update_low | $low << $bank}]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "patch: $label has no root that holds the update want of bank $bank: $pins"
+    }
+    lappend update_wants $chosen
+  }
+
+  set found [dict create ROOTS [llength $roots] WANT_LOW $want_low UPDATE_LOW $update_low]
+  lappend found_settings "${label}_PATCH := [join [lmap {name value} $found {list $name=$value}]]"
+  if {$found ne $settings} {
+    lappend faults "$label: the layout needs [join [lmap {name value} $found {list $name=$value}]], the patch was built for [join [lmap {name value} $settings {list $name=$value}]]"
+    continue
+  }
+  puts "patch: $label roots [join $roots {, }]; update wants [join $update_wants {, }]"
+
   set points {}
-  foreach bank {0 1 2 3} root [dict get $roots $group] update_want [dict get $update_wants $group] {
-    lappend points [list drive "lookup_want_a1\[$bank\]" $root]
-    lappend points [list tap "lookup_want\[$bank\]" $root]
-    lappend points [list tap "update_want_n\[$bank\]" $update_want]
+  set index 0
+  foreach root $roots {
+    lappend points [list drive "lookup_want_a1\[$index\]" $root]
+    lappend points [list tap "lookup_want\[$index\]" $root]
+    incr index
+  }
+  foreach bank {0 1 2 3} update_want $update_wants {
+    lappend points [list tap "update_want_x\[$bank\]" $update_want]
     foreach bit {0 1} {
-      lappend points [list tap "update_count_n\[[expr {2 * $bank + $bit}]\]" register "$group.g_update\[$bank\].u_fifo.count\[$bit\]"]
+      lappend points [list tap "update_count_n\[[expr {2 * $bank + $bit}]\]" register "$label.g_update\[$bank\].u_fifo.count\[$bit\]"]
     }
   }
   foreach bit {0 1 2} {
-    lappend points [list tap "ack_count_n\[$bit\]" register "$group.u_ack_queue.count\[$bit\]"]
+    lappend points [list tap "ack_count_n\[$bit\]" register "$label.u_ack_queue.count\[$bit\]"]
   }
   foreach name {read_valid read_update write_update} {
-    lappend points [list tap ${name}_n register $group.$name]
+    lappend points [list tap ${name}_n register $label.$name]
   }
-  patch_apply $group $::env(PATCH_DIR)/$group.v $points
+  # each gate from its own cluster of the group: the kept gates by name,
+  # and synthesis's, which form the waiting count, beside the counts
+  set pool [list *u_last_ack_* spare_g${group}_ack_* *u_last_read_* spare_g${group}_read_* \
+    *u_last_* spare_g${group}_want_* * spare_g${group}_count*]
+  patch_apply $label $::env(PATCH_DIR)/$label.v $points $pool
+}
+if {[llength $faults]} {
+  puts [join $found_settings \n]
+  error "patch: the patches do not fit this layout\n[join $faults \n]"
 }
 patch_route
 
