@@ -102,7 +102,7 @@ $(foreach level,hn_bank hn_filter,$(eval $(call layout_level,$(level))))
 FINISH_SCRIPTS := $(wildcard flow/finish/* tools/hooks/*) tools/finish.mk
 
 define finish_level
-$(BUILD)/$(1)/cts.hash: $$($(1)_RESULTS)/3_place.odb $(FINISH_SCRIPTS)
+$(BUILD)/$(1)/cts.hash: $$($(1)_RESULTS)/3_place.odb $(FINISH_SCRIPTS) $(wildcard flow/$(1)/*)
 $(BUILD)/$(1)/cts.hash: private HASH_WORDS = $$(FLOW_DONT_USE) $$(CLOCK_TREE_ARGS)
 $$($(1)_RESULTS)/4_cts.odb: $(BUILD)/$(1)/cts.hash
 	$$(call ORFS_FINISH,$(1),$$($(1)_WORK)) do-cts
