@@ -50,14 +50,14 @@ foreach group {0 1 2 3} {
   set counts [cluster_registers $block [list "u_group$group.g_update\\\[?\\\].u_fifo.count*"]]
   lassign [cluster_middle $counts] x y
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  lappend clusters [list g${group}_count $x $y [cluster_cells {AND2x2 5 OR2x2 5 NAND2x2 5 NOR2x2 4 INVx2 3}]]
-  lappend clusters [list g${group}_count2 $x [expr {$y + 2 * $row_height}] [cluster_cells {AND2x2 5 OR2x2 4 NAND2x2 5 NOR2x2 3 INVx2 2}]]
+  lappend clusters [list g${group}_count $x $y [cluster_cells {AND2x2 5 OR2x2 5 NAND2x2 6 NOR2x2 4 INVx2 2}]]
+  lappend clusters [list g${group}_count2 $x [expr {$y + 2 * $row_height}] [cluster_cells {AND2x2 4 OR2x2 4 NAND2x2 6 NOR2x2 4 INVx2 2}]]
 
   set acks [cluster_registers $block [list "u_group$group.u_ack_queue.count*"]]
   lassign [cluster_middle $acks] x y
-  lappend clusters [list g${group}_ack $x $y [cluster_cells {NOR2x2 2 XOR2x2 1 XNOR2x2 1 INVx2 2}]]
+  lappend clusters [list g${group}_ack $x $y [cluster_cells {NOR2x2 2 XOR2x2 1 XNOR2x2 1 INVx2 2 BUFx6f 4}]]
 
   set reads [cluster_registers $block [list "u_group$group.read_valid\$*" "u_group$group.read_update\$*" "u_group$group.write_update\$*"]]
   lassign [cluster_middle $reads] x y
-  lappend clusters [list g${group}_read $x $y [cluster_cells {OR2x2 2 NOR2x2 2 NAND2x2 2}]]
+  lappend clusters [list g${group}_read $x $y [cluster_cells {NOR3x2 2 OAI21x1 2 BUFx6f 3}]]
 }
