@@ -75,11 +75,15 @@ module filter_update_priority_eco
   logic [3:0] update_waiting;
   logic enough;
   logic ack_low_full;
+  logic room_one_near;
   logic room_one;
+  logic room_two_near;
   logic room_two;
+  logic ack_top_near;
   logic ack_top;
-  logic read_ack_n;
+  logic acks_two_near;
   logic acks_two;
+  logic acks_any_near;
   logic acks_any;
   logic room_none;
   logic room_below;
@@ -103,16 +107,23 @@ module filter_update_priority_eco
   // Acknowledge room, ack_count + acks < 4 in three bits as the A0 arbiter
   // has it: with no acknowledge to come while ack_count[2] is low, with one
   // while ack_count is 0, 1, 2 or 7, and with two while ack_count[2] equals
-  // ack_count[1].
+  // ack_count[1]. Each part crosses to the roots, 100 um and more, behind a
+  // strong buffer: an x2 gate there left the wire at 300 ps of slew.
   NOR2x2_ASAP7_75t_SL u_last_ack_full (.A(ack_count_n[1]), .B(ack_count_n[0]), .Y(ack_low_full));
-  XOR2x2_ASAP7_75t_SL u_last_ack_one (.A(ack_count_n[2]), .B(ack_low_full), .Y(room_one));
-  XNOR2x2_ASAP7_75t_SL u_last_ack_two (.A(ack_count_n[2]), .B(ack_count_n[1]), .Y(room_two));
-  INVx2_ASAP7_75t_SL u_last_ack_top (.A(ack_count_n[2]), .Y(ack_top));
+  XOR2x2_ASAP7_75t_SL u_last_ack_one (.A(ack_count_n[2]), .B(ack_low_full), .Y(room_one_near));
+  BUFx6f_ASAP7_75t_SL u_last_ack_one_drive (.A(room_one_near), .Y(room_one));
+  XNOR2x2_ASAP7_75t_SL u_last_ack_two (.A(ack_count_n[2]), .B(ack_count_n[1]), .Y(room_two_near));
+  BUFx6f_ASAP7_75t_SL u_last_ack_two_drive (.A(room_two_near), .Y(room_two));
+  INVx2_ASAP7_75t_SL u_last_ack_top (.A(ack_count_n[2]), .Y(ack_top_near));
+  BUFx6f_ASAP7_75t_SL u_last_ack_top_drive (.A(ack_top_near), .Y(ack_top));
 
-  // acknowledges to come: an update in the read stage and one in the write stage
-  OR2x2_ASAP7_75t_SL u_last_read_update (.A(read_valid_n), .B(read_update_n), .Y(read_ack_n));
-  NOR2x2_ASAP7_75t_SL u_last_read_two (.A(read_ack_n), .B(write_update_n), .Y(acks_two));
-  NAND2x2_ASAP7_75t_SL u_last_read_any (.A(read_ack_n), .B(write_update_n), .Y(acks_any));
+  // acknowledges to come: an update in the read stage and one in the write
+  // stage, each count in one gate, since synthesis buffered a net shared
+  // between two kept gates here
+  NOR3x2_ASAP7_75t_SL u_last_read_two (.A(read_valid_n), .B(read_update_n), .C(write_update_n), .Y(acks_two_near));
+  BUFx6f_ASAP7_75t_SL u_last_read_two_drive (.A(acks_two_near), .Y(acks_two));
+  OAI21x1_ASAP7_75t_SL u_last_read_any (.A1(read_valid_n), .A2(read_update_n), .B(write_update_n), .Y(acks_any_near));
+  BUFx6f_ASAP7_75t_SL u_last_read_any_drive (.A(acks_any_near), .Y(acks_any));
 
   // the choice beside the roots
   NOR2x2_ASAP7_75t_SL u_last_join_none (.A(acks_any), .B(ack_top), .Y(room_none));
