@@ -12,7 +12,7 @@ set_input_delay 870 -clock clk [get_ports {lookup_want*}]
 
 # The roots' loads, as the A0 layout times them with its margin. The early
 # part is asked for well ahead, since its gates stand beside their
-# registers, tens of microns from the roots.
+# registers, up to 185 um from the roots.
 set_output_delay 211 -clock clk [get_ports {lookup_want_a1*}]
 
 set_load 3 [all_outputs]

@@ -1,8 +1,8 @@
 # Spare clusters for the A1 update priority at the points that
 # eco/filter_update_priority.tcl patches, each group's beside its want
 # roots, its update counts, its acknowledge queue and its read stage. The
-# cells are SLVT x2, so that the gate on each root fits in the margin that
-# the layout keeps there (margin.tcl).
+# cells are SLVT, so that the gate on each root fits in the margin that the
+# layout keeps there (margin.tcl).
 source $::env(FLOW_OWN)/hn_filter/priority_points.tcl
 
 proc cluster_middle {insts} {
