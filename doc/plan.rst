@@ -283,6 +283,14 @@ are withheld from its arbiter, so that an update read is granted. The pending
 write of a started read-modify-write still goes first. In every other cycle
 lookups go first as in A0.
 
+The waiting count and the acknowledge room read only registers, but their
+next state depends on the cycle's grant, so they are formed in the cycle
+from the registers and not held in spare flip-flops. The update wants come
+from the set lock's compare, and the lookup wants, which the priority gates,
+are formed last. The patch therefore forms the early part beside its
+registers and puts one gate beside each root of a lookup want, which takes
+the root, the early part and the update wants joined by pairs.
+
 Metal-only patch
 ~~~~~~~~~~~~~~~~
 
@@ -290,24 +298,27 @@ Each change is written as a delta module, which takes A0 registers and A0
 nets under their RTL names and drives the loads of the A0 nets that the change
 alters (``eco/*_delta.sv``). A second module around it gives each port the
 polarity in which the routed A0 netlist holds that net, and reads registers
-at their flip-flops' QN pins. Synthesis maps that module onto the spare kit
-alone (NAND2x1, NOR2x1, INVx2, AOI22x1 and XOR2x2 at RVT), for delay between
-the arrival and required times that the routed A0 database gives its points
-at the slow corner (``eco/*.sdc``).
+at their flip-flops' QN pins. Synthesis maps that module onto the spare cells
+that its level holds for it, for delay between the arrival and required
+times that the routed A0 database gives its points at the slow corner
+(``eco/*.sdc``). The bank's patch takes the grid's kit (NAND2x1, NOR2x1,
+INVx2, AOI22x1 and XOR2x2 at RVT), and the filter's the SLVT cells of the
+clusters laid at its points (below).
 
 A script per change (``eco/bank_reserved_entries.tcl``,
 ``eco/filter_update_priority.tcl``) ties the patch to the routed A0 database
 of its level by four kinds of point: a root whose every load the patch takes
 over (its A0 driver moves to a net of its own, which the patch may still
 read), load pins moved to a patch output, taps of A0 nets and register pins,
-and spare flip-flops for the A1 registers. The points name cells of the
-frozen database, and the script stops on a name that is missing.
+and spare flip-flops for the A1 registers. The bank's points name cells of
+the frozen database, and its script stops on a name that is missing.
 The last gates before the bank's accept gate, read grant request and
 allocation fanout are instantiated in the patch module and kept, so that the
 late inputs pass through two gates, and synthesis forms the rest early.
 ``eco/patch.tcl`` then takes each gate from the free spare of its kind
 nearest the middle of the gates and pins that it drives and of the frozen
 cells that drive it, placing the patch from its outputs back to its inputs.
+A patch may name a pool of spares for each gate by the gate's name.
 The spares' inputs leave their tie nets for the patch's nets, and the
 touched nets are routed again in an incremental global route and a detailed
 route. No instance is added, moved or resized, and the clock tree is not
@@ -315,22 +326,62 @@ touched. ``make NAME-a1`` writes the A1 database, then runs the ordinary
 finish (extraction, final report, netlist and GDS) as the flow variant
 ``a1``.
 
-=========  ===============  =====  =========  =========  =====  ====  ======  ===========
-Level      Change           Flops  Two-input  Inverters  AOI22  XOR2  Total   Nets routed
-=========  ===============  =====  =========  =========  =====  ====  ======  ===========
-bank       kept entries     2      52         24         6      0     84      143
-filter     update priority  0      144        42         3      4     193     328
-=========  ===============  =====  =========  =========  =====  ====  ======  ===========
+The filter's points are found in each layout by query
+(``flow/hn_filter/priority_points.tcl``), by the registers that each net
+depends on. A root of a bank's lookup want depends on that bank's slot rows
+and on the set lock, on nothing outside the group's lookup slots and lanes,
+and feeds a gate that depends on more. A root behind another root is left
+out, since taking over the first takes over the second. An update want's
+root is found in the same way from the update heads. Each root's polarity is
+read by evaluating it on random register states with its bank's head empty,
+and ``eco/filter_update_priority.tcl`` stops unless the count of roots and
+their polarities are those that each group's patch was built for
+(``eco/eco.mk``). No name that repair gives or changes reaches a script.
 
-The filter's patch is one per group, 47 to 49 gates each. The bank uses 84
-of the 1,020 cells of its 102 spare sites, and the filter 193 of 2,400.
-The points were found against the routed A0 netlists by simulating them and
-the synthesized A1 netlists from random register states. Each A1 netlist is
+After global placement the filter's layout lays four clusters of SLVT
+spares for each group at those points (``flow/hn_filter/spare_clusters.tcl``):
+the gates on the roots, the update wants' pairs and the join of the early
+part beside the want roots (AO221x2, OA221x2, NAND2x2, NOR2x2, AND2x2,
+OR2x2, INVx2, AO21x2 and AO22x2), the waiting count beside the update
+counts, the acknowledge room's part beside the acknowledge queue (NOR2x2,
+XOR2x2, XNOR2x2, INVx2 and BUFx6f) and the count of acknowledges to come
+beside the read stage (NOR3x2, OAI21x1 and BUFx6f). The kept gates of the
+patch module are named after their cluster, and each gate of a group comes
+from that group's cluster for its part. The parts that cross to the roots,
+100 um and more from the acknowledge queue, leave their clusters behind a
+BUFx6f. The grid's kits stay for coverage, and the filter's patch takes none
+of them.
+
+The filter's layout times every path through a want root against the period
+less 45 ps, the gate that A1 puts there and its wires, and repairs hold
+between registers against 5 ps more than the sign-off
+(``flow/hn_filter/implementation.sdc`` and ``margin.tcl``, read by the
+layout's own hooks). The sign-off, the partition views and the hand-off read
+``constraints/hn_filter/func.sdc``, which has neither.
+
+=========  ===============  =====  =========  =========  ===========  =====  =======  ======  ===========
+Level      Change           Flops  Two- and   Inverters  AND-OR       XOR,   Buffers  Total   Nets routed
+                                   three-                (AOI22,      XNOR
+                                   input                 AO, OA)
+=========  ===============  =====  =========  =========  ===========  =====  =======  ======  ===========
+bank       kept entries     2      52         24         6            0      0        84      143
+filter     update priority  0      122        12         25           8      20       187     296
+=========  ===============  =====  =========  =========  ===========  =====  =======  ======  ===========
+
+The nets routed are the patch scripts' counts of the nets that they touch.
+Sign-off's frozen check counts 318 for the filter, with the nets that the
+router moves beside the new wires. The filter's patch is one per group, 46
+to 47 gates each. The bank uses 84
+of the 1,020 cells of its 102 spare sites. The filter uses 187 of the 336
+gates of its clusters and none of the 2,160 cells of its grid. The bank's
+points were found against its routed A0 netlist by simulating it and the
+synthesized A1 netlist from random register states. Each A1 netlist is
 proved equal to the A1 sources (``make a1-eqcheck``), which found two wrong
-points that random states had missed. The roots of each filter group's four lookup wants
-are taken over, so the patch adds two gates to the lookup request path, and
-the kept entries add five to six gate levels between the grant counter and
-the accept gate. *Runs* records the timing that results.
+points that random states had missed. The filter's patch puts
+one gate on the path from each lookup want root and two on the path from
+each update want, and the kept entries add five to six gate levels between
+the grant counter and the accept gate. *Runs* records the timing that
+results.
 
 The A1 sources are synthesized like A0 (the choices of the A0 run are given
 to synthesis), so that their unchanged arithmetic keeps its form and sign-off

@@ -109,3 +109,7 @@ Open
   the A1 synthesis than in the A0 layout, although A1 is synthesized like
   A0. The rtl check, and ``make hn_filter-a1-eqcheck`` against the A1
   sources, pass.
+
+The A0 filter was later laid out for this change, with clusters at its
+points and a margin on the want roots, and the patch rebuilt on it (*Filter
+A0 laid out for its A1 update priority*).

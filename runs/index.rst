@@ -363,6 +363,26 @@ variants in the build folder and changed no committed setting.
      - n/a
      - 0
      - 29,033 (54%)
+   * - :doc:`hn_filter_eco_ready`
+     - hn_filter
+     - 21fad93
+     - GDS, sign-off of slack and electrical (pass)
+     - +13.4 / +6.0
+     - 0
+     - +3.6 / +4.4
+     - 23
+     - 0
+     - 29,028 (54%)
+   * - :doc:`hn_filter_eco_ready`
+     - hn_filter
+     - A1 on 21fad93
+     - A1 patch, GDS, sign-off of slack, electrical and frozen (pass)
+     - +15.6 / +5.7
+     - 0
+     - +4.1
+     - n/a
+     - 0
+     - 29,028 (54%)
    * - :doc:`hn_slice_a1`
      - hn_slice
      - A1 on ef7a7af
