@@ -97,8 +97,9 @@ Points, A0 and A1
 -----------------
 
 Lookup want roots at SS, each as arrival / required / slack in ps. The old
-A0 is the layout that the flow of f222128 builds, the one that the previous
-record patched. A1's figures are at the output of the gate on the root, with
+A0 is the layout that the flow of f222128 builds, whose roots have the 36 to
+70 ps of slack that the previous record gives; its root names are those that
+the previous record's points name. A1's figures are at the output of the gate on the root, with
 its latest input named.
 
 ==========  ====  ============  ==================  =========  ==================  ==============================
