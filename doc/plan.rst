@@ -285,6 +285,14 @@ are withheld from its arbiter, so that an update read is granted. The pending
 write of a started read-modify-write still goes first. In every other cycle
 lookups go first as in A0.
 
+The waiting count and the acknowledge room read only registers, but their
+next state depends on the cycle's grant, so they are formed in the cycle
+from the registers and not held in spare flip-flops. The update wants come
+from the set lock's compare, and the lookup wants, which the priority gates,
+are formed last. The patch therefore forms the early part beside its
+registers and puts one gate beside each root of a lookup want, which takes
+the root, the early part and the update wants joined by pairs.
+
 Metal-only patch
 ~~~~~~~~~~~~~~~~
 
@@ -293,27 +301,28 @@ nets under their RTL names and drives the loads of the A0 nets that the change
 alters (``eco/*_delta.sv``). A second module around it gives each port the
 polarity in which the routed A0 netlist holds that net, and reads registers
 at their flip-flops' QN pins. Synthesis maps that module onto the spare cells
-alone (NAND2x1, NOR2x1, INVx2, AOI22x1 and XOR2x2 at RVT, and for the bank
-also the cells of its clusters below), for delay between the arrival and
-required times that the routed A0 database gives its points at the slow
-corner (``eco/*.sdc``).
+that its level holds for it, for delay between the arrival and required
+times that the routed A0 database gives its points at the slow corner
+(``eco/*.sdc``). The bank's patch takes the grid's kit (NAND2x1, NOR2x1,
+INVx2, AOI22x1 and XOR2x2 at RVT) and the cells of its clusters, and the
+filter's the SLVT cells of the clusters laid at its points (below).
 
 A script per change (``eco/bank_reserved_entries.tcl``,
 ``eco/filter_update_priority.tcl``) ties the patch to the routed A0 database
 of its level by four kinds of point: a root whose every load the patch takes
 over (its A0 driver moves to a net of its own, which the patch may still
 read), load pins moved to a patch output, taps of A0 nets and register pins,
-and spare flip-flops for the A1 registers. The filter's points name cells of
-the frozen database, and each script stops on a point that it cannot find.
-``eco/patch.tcl`` then takes each
-gate from the free spare of its kind nearest the middle of the gates and pins
-that it drives and of the frozen cells that drive it, placing the patch from
-its outputs back to its inputs. The spares' inputs leave their tie nets for
-the patch's nets, and the touched nets are routed again in an incremental
-global route and a detailed route. No instance is added, moved or resized,
-and the clock tree is not touched. ``make NAME-a1`` writes the A1 database,
-then runs the ordinary finish (extraction, final report, netlist and GDS) as
-the flow variant ``a1``.
+and spare flip-flops for the A1 registers. Each script finds its points by
+query and stops on a point that it cannot find. ``eco/patch.tcl`` then takes
+each gate from the free spare of its kind nearest the middle of the gates and
+pins that it drives and of the frozen cells that drive it, placing the patch
+from its outputs back to its inputs. A patch may name a pool of spares for
+each gate by the gate's name, or name a gate after the cluster laid for it.
+The spares' inputs leave their tie nets for the patch's nets, and the touched
+nets are routed again in an incremental global route and a detailed route.
+No instance is added, moved or resized, and the clock tree is not touched.
+``make NAME-a1`` writes the A1 database, then runs the ordinary finish
+(extraction, final report, netlist and GDS) as the flow variant ``a1``.
 
 The bank's A0 layout is made for its change, and its patch gates the change
 where the inputs arrive early:
@@ -345,6 +354,8 @@ where the inputs arrive early:
   repair keeps such a name on the driver's side, and each pin is named once:
   a root's loads move to the patch and its A0 driver is tapped.
 
+The bank's clusters hold these cells:
+
 =========  ======================================  =======================================
 Cluster    Beside                                  Cells
 =========  ======================================  =======================================
@@ -359,21 +370,56 @@ index      the kept entries' allocation roots,     10 INVx2, 6 NAND2x2, 7 NOR2x2
            the payload write index
 =========  ======================================  =======================================
 
-=========  ===============  =====  =========  =========  ===  ====  ======  ===========
-Level      Change           Flops  Two-input  Inverters  AOI  XOR2  Total   Nets routed
-=========  ===============  =====  =========  =========  ===  ====  ======  ===========
-bank       kept entries     2      40         33         11   0     86      135
-filter     update priority  0      144        42         3    4     193     328
-=========  ===============  =====  =========  =========  ===  ====  ======  ===========
+The filter's points are found in each layout by query
+(``flow/hn_filter/priority_points.tcl``), by the registers that each net
+depends on. A root of a bank's lookup want depends on that bank's slot rows
+and on the set lock, on nothing outside the group's lookup slots and lanes,
+and feeds a gate that depends on more. A root behind another root is left
+out, since taking over the first takes over the second. An update want's
+root is found in the same way from the update heads. Each root's polarity is
+read by evaluating it on random register states with its bank's head empty,
+and ``eco/filter_update_priority.tcl`` stops unless the count of roots and
+their polarities are those that each group's patch was built for
+(``eco/eco.mk``). No name that repair gives or changes reaches a script.
 
-The filter's patch is one per group, 47 to 49 gates each. The bank uses 86
-of the 881 spare cells of its 90 grid sites and nine clusters, every cluster
-cell among them, and the filter 193 of 2,400. The filter's points were found
-against the routed A0 netlist by simulating it and the synthesized A1
-netlist from random register states. Each A1 netlist is proved equal to the
-A1 sources (``make a1-eqcheck``). The roots of each filter group's four lookup
-wants are taken over, so the patch adds two gates to the lookup request path.
-*Runs* records the timing that results.
+After global placement the filter's layout lays four clusters of SLVT
+spares for each group at those points (``flow/hn_filter/spare_clusters.tcl``):
+the gates on the roots, the update wants' pairs and the join of the early
+part beside the want roots (AO221x2, OA221x2, NAND2x2, NOR2x2, AND2x2,
+OR2x2, INVx2, AO21x2 and AO22x2), the waiting count beside the update
+counts, the acknowledge room's part beside the acknowledge queue (NOR2x2,
+XOR2x2, XNOR2x2, INVx2 and BUFx6f) and the count of acknowledges to come
+beside the read stage (NOR3x2, OAI21x1 and BUFx6f). The kept gates of the
+patch module are named after their cluster, and each gate of a group comes
+from that group's cluster for its part. The parts that cross to the roots,
+100 um and more from the acknowledge queue, leave their clusters behind a
+BUFx6f. The grid's kits stay for coverage, and the filter's patch takes none
+of them.
+
+The filter's layout times every path through a want root against the period
+less 45 ps, the gate that A1 puts there and its wires, and repairs hold
+between registers against 5 ps more than the sign-off
+(``flow/hn_filter/implementation.sdc`` and ``margin.tcl``, read by the
+layout's own hooks). The sign-off, the partition views and the hand-off read
+``constraints/hn_filter/func.sdc``, which has neither.
+
+=========  ===============  =====  =========  =========  ===========  =====  =======  ======  ===========
+Level      Change           Flops  Two- and   Inverters  AND-OR       XOR,   Buffers  Total   Nets routed
+                                   three-                (AOI, AO,    XNOR
+                                   input                 OA)
+=========  ===============  =====  =========  =========  ===========  =====  =======  ======  ===========
+bank       kept entries     2      40         33         11           0      0        86      135
+filter     update priority  0      122        12         25           8      20       187     296
+=========  ===============  =====  =========  =========  ===========  =====  =======  ======  ===========
+
+The nets routed are the patch scripts' counts of the nets that they touch.
+Sign-off's frozen check counts 318 for the filter, with the nets that the
+router moves beside the new wires. The bank uses 86 of the 881 spare cells of
+its 90 grid sites and nine clusters, every cluster cell among them. The
+filter's patch is one per group, 46 to 47 gates each, and uses 187 of the 336
+gates of its clusters and none of the 2,160 cells of its grid. Each A1
+netlist is proved equal to the A1 sources (``make a1-eqcheck``). *Runs*
+records the timing that results.
 
 The A1 netlist that sign-off compares with the A1 layout keeps A0's
 synthesized cells wherever the changes do not reach. Its compare points are
