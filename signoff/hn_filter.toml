@@ -1,4 +1,4 @@
-include = ["signoff/hn_filter.limits.toml", "signoff/hn_filter.$stepping.toml"]
+include = ["signoff/hn_filter.limits.toml", "signoff/hn_filter.$stepping.toml", "signoff/hn_filter.slice-$stepping.toml"]
 name = "hn_filter-$stepping"
 
 [vars]
@@ -45,17 +45,10 @@ load_ff = 5.0
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
 
-# in the rest of the slice, which the bench runs around this level
+# in the rest of the slice, which the slice's workload runs around this level
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
-
-# the filter's lanes driven directly, for what the slice's ports cannot show:
-# lookups during the sweep and the state of every hit
-[[extra_bench]]
-top = "hn_filter_tb"
-files = ["tb/hn_filter_tb.sv"]
-plusargs = ["+test=lanes"]
 
 [[inserted]]
 hold = { scan_en = 0 }
