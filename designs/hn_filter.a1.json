@@ -38,6 +38,7 @@
     "plusargs": [
       "+test=sweep +stepping=a1",
       "+test=states +stepping=a1",
+      "+test=sets +stepping=a1",
       "+test=order +stepping=a1",
       "+test=latency +stepping=a1",
       "+test=random +seed=1 +stepping=a1",

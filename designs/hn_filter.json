@@ -38,6 +38,7 @@
     "plusargs": [
       "+test=sweep",
       "+test=states",
+      "+test=sets",
       "+test=order",
       "+test=latency",
       "+test=random +seed=1",

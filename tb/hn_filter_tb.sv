@@ -270,7 +270,7 @@ module hn_filter_tb;
   initial begin
     period_ns = 1.111;
     if ($value$plusargs("period_ns=%f", period_ns)) ;
-    max_cycles = 60000;
+    max_cycles = 100000;
     if ($value$plusargs("max_cycles=%d", max_cycles)) ;
     test = "random";
     if ($value$plusargs("test=%s", test)) ;
@@ -1158,6 +1158,70 @@ module hn_filter_tb;
     settle(20);
   endtask
 
+  // Every set of every group: eight lines fill it, a ninth parks and marks a
+  // victim, the victim is freed, a first lookup parks behind the ninth beside
+  // the free way, and the ninth's replay takes the way. Each set's parked bit
+  // is thus seen clear after the sweep, set by its own park and nowhere else.
+  task automatic every_set();
+    logic [LINE_W-1:0] line;
+    logic [LINE_W-1:0] parked;
+    logic [LINE_W-1:0] victim;
+    logic [TAG_W-1:0] tag;
+    int victim_bank;
+
+    while (sweep_done !== 1'b1) @(negedge clk);
+    fork
+      begin : bank0_fill
+        fill_sets(0);
+      end
+      begin : bank1_fill
+        fill_sets(1);
+      end
+      begin : bank2_fill
+        fill_sets(2);
+      end
+      begin : bank3_fill
+        fill_sets(3);
+      end
+    join
+    wait_all_answered(WAIT_LIMIT);
+
+    for (int set = 0; set < 1024; set++) begin
+      for (int bank = 0; bank < BANKS; bank++) evicted[bank].delete();
+      parked = line_in(10'(set), 28'h0200_000 + 28'(set * 256), set % BANKS);
+      lookup("ninth line of a full set", parked, 1'b0, RESULT_PARK_SET, WAY_INVALID, '0);
+      victim_bank = -1;
+      for (int waited = 0; waited < 20 && victim_bank < 0; waited++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (evicted[bank].size() != 0) victim_bank = bank;
+        end
+        if (victim_bank < 0) @(negedge clk);
+      end
+      if (victim_bank < 0) begin
+        fail($sformatf("no victim in the full set 0x%03h", set));
+        return;
+      end
+      victim = evicted[victim_bank].pop_front();
+      update(victim, UPDATE_FREE, 0, 1'b0, 0);
+      pulse_evict_done(victim_bank);
+      line = line_in(10'(set), 28'h0300_000 + 28'(set * 256), (set + 1) % BANKS);
+      lookup("first lookup behind the parked one", line, 1'b0, RESULT_PARK_SET, WAY_INVALID, '0);
+      lookup("replay of the parked line", parked, 1'b1, RESULT_MISS, WAY_INVALID, '0);
+    end
+    settle(20);
+  endtask
+
+  task automatic fill_sets(input int bank);
+    logic [LINE_W-1:0] line;
+    logic [TAG_W-1:0] tag;
+    for (int set = 0; set < 1024; set++) begin
+      for (int i = 0; i < 2; i++) begin
+        line = line_in(10'(set), 28'h0100_000 + 28'(set * 512 + (bank * 2 + i) * 64), bank);
+        send_lookup(line, 1'b0, tag);
+      end
+    end
+  endtask
+
   // expected order of a group's lookup reads: replays first, then the first
   // waiting bank at or after the pointer, and within a bank the older record
   task automatic expected_lookup_order(input int count [BANKS], input bit replay [BANKS][2], inout int pointer,
@@ -1437,6 +1501,7 @@ module hn_filter_tb;
           order_in_group(group, 1);
         end
       end
+      "sets": every_set();
       "latency": begin
         while (sweep_done !== 1'b1) @(negedge clk);
         for (int group = 0; group < GROUPS; group++) latency_in_group(group);
