@@ -1158,57 +1158,86 @@ module hn_filter_tb;
     settle(20);
   endtask
 
-  // Every set of every group: eight lines fill it, a ninth parks and marks a
-  // victim, the victim is freed, a first lookup parks behind the ninth beside
-  // the free way, and the ninth's replay takes the way. Each set's parked bit
-  // is thus seen clear after the sweep, set by its own park and nowhere else.
+  // Every set of every group. Eight lines fill each set, and a ninth parks
+  // and marks a victim, which is freed. A tenth line must then park behind
+  // the ninth beside the free way, so each set's parked bit is seen set by its
+  // own park. The ninths' replays claim the ways, each with a wake of its set,
+  // in rising row order, and after eleventh lines have parked in falling row
+  // order the tenths' replays do the same in falling order. A bit that another
+  // row's park or replay writes is then seen as a missing or extra wake.
   task automatic every_set();
-    logic [LINE_W-1:0] line;
-    logic [LINE_W-1:0] parked;
-    logic [LINE_W-1:0] victim;
-    logic [TAG_W-1:0] tag;
-    int victim_bank;
-
     while (sweep_done !== 1'b1) @(negedge clk);
     fork
-      begin : bank0_fill
-        fill_sets(0);
-      end
-      begin : bank1_fill
-        fill_sets(1);
-      end
-      begin : bank2_fill
-        fill_sets(2);
-      end
-      begin : bank3_fill
-        fill_sets(3);
-      end
+      fill_sets(0);
+      fill_sets(1);
+      fill_sets(2);
+      fill_sets(3);
     join
     wait_all_answered(WAIT_LIMIT);
-
-    for (int set = 0; set < 1024; set++) begin
-      for (int bank = 0; bank < BANKS; bank++) evicted[bank].delete();
-      parked = line_in(10'(set), 28'h0200_000 + 28'(set * 256), set % BANKS);
-      lookup("ninth line of a full set", parked, 1'b0, RESULT_PARK_SET, WAY_INVALID, '0);
-      victim_bank = -1;
-      for (int waited = 0; waited < 20 && victim_bank < 0; waited++) begin
-        for (int bank = 0; bank < BANKS; bank++) begin
-          if (evicted[bank].size() != 0) victim_bank = bank;
-        end
-        if (victim_bank < 0) @(negedge clk);
-      end
-      if (victim_bank < 0) begin
-        fail($sformatf("no victim in the full set 0x%03h", set));
-        return;
-      end
-      victim = evicted[victim_bank].pop_front();
-      update(victim, UPDATE_FREE, 0, 1'b0, 0);
-      pulse_evict_done(victim_bank);
-      line = line_in(10'(set), 28'h0300_000 + 28'(set * 256), (set + 1) % BANKS);
-      lookup("first lookup behind the parked one", line, 1'b0, RESULT_PARK_SET, WAY_INVALID, '0);
-      lookup("replay of the parked line", parked, 1'b1, RESULT_MISS, WAY_INVALID, '0);
-    end
+    for (int set = 0; set < 1024; set++) park_in_set(set, set_line(set, 9));
+    fork
+      first_behind(0);
+      first_behind(1);
+      first_behind(2);
+      first_behind(3);
+    join
+    wait_all_answered(WAIT_LIMIT);
+    fork
+      replays_in_group(0, 9, 0);
+      replays_in_group(1, 9, 0);
+      replays_in_group(2, 9, 0);
+      replays_in_group(3, 9, 0);
+    join
+    for (int set = 1023; set >= 0; set--) park_in_set(set, set_line(set, 11));
+    fork
+      replays_in_group(0, 10, 1);
+      replays_in_group(1, 10, 1);
+      replays_in_group(2, 10, 1);
+      replays_in_group(3, 10, 1);
+    join
     settle(20);
+  endtask
+
+  function automatic logic [LINE_W-1:0] set_line(input int set, input int index);
+    return line_in(10'(set), 28'(index) << 20 | 28'(set * 256), (set + index) % BANKS);
+  endfunction
+
+  // a lookup that parks in a full set, and the end of its victim's eviction
+  task automatic park_in_set(input int set, input logic [LINE_W-1:0] line);
+    logic [LINE_W-1:0] victim;
+    int victim_bank;
+    for (int bank = 0; bank < BANKS; bank++) evicted[bank].delete();
+    lookup("lookup of a full set", line, 1'b0, RESULT_PARK_SET, WAY_INVALID, '0);
+    victim_bank = -1;
+    for (int waited = 0; waited < 20 && victim_bank < 0; waited++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (evicted[bank].size() != 0) victim_bank = bank;
+      end
+      if (victim_bank < 0) @(negedge clk);
+    end
+    if (victim_bank < 0) begin
+      fail($sformatf("no victim in the full set 0x%03h", set));
+      return;
+    end
+    victim = evicted[victim_bank].pop_front();
+    update(victim, UPDATE_FREE, 0, 1'b0, 0);
+    pulse_evict_done(victim_bank);
+  endtask
+
+  task automatic first_behind(input int bank);
+    logic [TAG_W-1:0] tag;
+    for (int set = bank; set < 1024; set += BANKS) begin
+      send_lookup(set_line(set, 10), 1'b0, tag);
+      expect_result("first lookup behind a parked one", set_line(set, 10), tag, RESULT_PARK_SET, WAY_INVALID, '0);
+    end
+  endtask
+
+  task automatic replays_in_group(input int group, input int index, input bit falling);
+    int set;
+    for (int row = 0; row < 256; row++) begin
+      set = group * 256 + (falling ? 255 - row : row);
+      lookup("replay of a parked line", set_line(set, index), 1'b1, RESULT_MISS, WAY_INVALID, '0);
+    end
   endtask
 
   task automatic fill_sets(input int bank);
@@ -1216,7 +1245,7 @@ module hn_filter_tb;
     logic [TAG_W-1:0] tag;
     for (int set = 0; set < 1024; set++) begin
       for (int i = 0; i < 2; i++) begin
-        line = line_in(10'(set), 28'h0100_000 + 28'(set * 512 + (bank * 2 + i) * 64), bank);
+        line = line_in(10'(set), 28'(bank * 2 + i + 1) << 20 | 28'(set * 256), bank);
         send_lookup(line, 1'b0, tag);
       end
     end
