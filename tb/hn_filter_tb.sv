@@ -1323,8 +1323,11 @@ module hn_filter_tb;
   endtask
 
   // Order among a group's bank lanes. Lookups sent during the sweep all wait
-  // for it, so the group meets them together when it ends.
-  task automatic order_in_group(input int group, input bit replay_mix);
+  // for it, so the group meets them together when it ends. With a mix, the
+  // banks send a replay behind a first lookup, one ahead of a first lookup,
+  // two replays and one first lookup, each bank a different one, so that over
+  // the four mixes every slot of every bank holds a waiting replay.
+  task automatic order_in_group(input int group, input int mix);
     logic [LINE_W-1:0] lines [BANKS][4];
     int count [BANKS];
     bit replay [BANKS][2];
@@ -1348,13 +1351,17 @@ module hn_filter_tb;
       replay[b][0] = 0;
       replay[b][1] = 0;
     end
-    if (replay_mix) begin
-      bank = group;
-      replay[bank][1] = 1;
-      replay[(bank + 1) % BANKS][0] = 1;
-      replay[(bank + 2) % BANKS][0] = 1;
-      replay[(bank + 2) % BANKS][1] = 1;
-      count[(bank + 3) % BANKS] = 1;
+    for (int k = 0; k < BANKS && mix >= 0; k++) begin
+      bank = (group + k) % BANKS;
+      case ((k + mix) % 4)
+        0: replay[bank][1] = 1;
+        1: replay[bank][0] = 1;
+        2: begin
+          replay[bank][0] = 1;
+          replay[bank][1] = 1;
+        end
+        default: count[bank] = 1;
+      endcase
     end
 
     // preload during the sweep
@@ -1526,8 +1533,7 @@ module hn_filter_tb;
       end
       "order": begin
         for (int group = 0; group < GROUPS; group++) begin
-          order_in_group(group, 0);
-          order_in_group(group, 1);
+          for (int mix = -1; mix < 4; mix++) order_in_group(group, mix);
         end
       end
       "sets": every_set();
