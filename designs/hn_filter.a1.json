@@ -41,8 +41,8 @@
       "+test=sets +stepping=a1",
       "+test=order +stepping=a1",
       "+test=latency +stepping=a1",
-      "+test=random +seed=1 +stepping=a1",
-      "+test=random +seed=2 +stepping=a1",
+      "+test=workload +seed=1 +stepping=a1",
+      "+test=workload +seed=2 +stepping=a1",
       "+test=crowded +seed=3 +stepping=a1",
       "+test=credits +seed=4 +stepping=a1",
       "+test=resets +seed=5 +stepping=a1"

@@ -41,8 +41,8 @@
       "+test=sets",
       "+test=order",
       "+test=latency",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=workload +seed=1",
+      "+test=workload +seed=2",
       "+test=crowded +seed=3",
       "+test=credits +seed=4",
       "+test=resets +seed=5"

@@ -272,7 +272,7 @@ module hn_filter_tb;
     if ($value$plusargs("period_ns=%f", period_ns)) ;
     max_cycles = 100000;
     if ($value$plusargs("max_cycles=%d", max_cycles)) ;
-    test = "random";
+    test = "workload";
     if ($value$plusargs("test=%s", test)) ;
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) ;
@@ -289,6 +289,15 @@ module hn_filter_tb;
     running = 0;
     in_reset = 1;
     released = 0;
+    lookups_sent = 0;
+    updates_sent_total = 0;
+    parks = 0;
+    lost_marks = 0;
+    credit_wake_count = 0;
+    for (int i = 0; i < 4; i++) begin
+      codes_seen[i] = 0;
+      states_seen[i] = 0;
+    end
     random_on = 0;
     stop_banks = 0;
     fork
@@ -1514,7 +1523,7 @@ module hn_filter_tb;
       random_traffic(lookups);
       settle(30);
     end
-    $display("random: %0d lookups, %0d updates; hit %0d miss %0d park_set %0d park_credit %0d; hits shared %0d unique %0d evicting %0d; lost marks %0d, credit wakes %0d",
+    $display("traffic: %0d lookups, %0d updates; hit %0d miss %0d park_set %0d park_credit %0d; hits shared %0d unique %0d evicting %0d; lost marks %0d, credit wakes %0d",
              lookups_sent, updates_sent_total, codes_seen[RESULT_HIT], codes_seen[RESULT_MISS], codes_seen[RESULT_PARK_SET],
              codes_seen[RESULT_PARK_CREDIT], states_seen[WAY_SHARED], states_seen[WAY_UNIQUE], states_seen[WAY_EVICTING],
              lost_marks, credit_wake_count);
@@ -1541,7 +1550,7 @@ module hn_filter_tb;
         while (sweep_done !== 1'b1) @(negedge clk);
         for (int group = 0; group < GROUPS; group++) latency_in_group(group);
       end
-      "random": begin
+      "workload": begin
         lookup_percent = 60;
         update_percent = 70;
         remove_percent = 30;
