@@ -162,7 +162,7 @@ module hn_filter_tb;
   localparam int WAIT_LIMIT = 400;
   localparam int SWEEP_CYCLES = 258;
 
-  // line agents
+  // states of a line agent
   localparam int L_IDLE = 0;
   localparam int L_LOOKUP = 1;
   localparam int L_HOLD = 2;
@@ -177,7 +177,6 @@ module hn_filter_tb;
   longint reset_cycle;
   int errors;
   bit running;
-  bit in_reset;
   bit released;
   bit stepping_a1;
   string test;
@@ -287,7 +286,6 @@ module hn_filter_tb;
     cycle = 0;
     errors = 0;
     running = 0;
-    in_reset = 1;
     released = 0;
     lookups_sent = 0;
     updates_sent_total = 0;
@@ -390,7 +388,6 @@ module hn_filter_tb;
   task automatic reset_filter(input int low_cycles);
     @(negedge clk);
     running = 0;
-    in_reset = 1;
     rst_n = 1'b0;
     idle_lanes();
     evict_done = '0;
@@ -412,7 +409,6 @@ module hn_filter_tb;
     if (released) begin
       reset_cycle = cycle;
       released = 0;
-      in_reset = 0;
       running = 1;
     end
     if (running) observe();
