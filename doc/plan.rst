@@ -72,6 +72,28 @@ interpret it beyond SrcID, TxnID, QoS, NS, MemAttr and TraceTag. The top adds
 the bank's number to every slice tag and PCrdType that it formats, because the
 four banks are identical.
 
+Filter lanes
+~~~~~~~~~~~~
+
+The slice's ports leave the order among the banks free. The filter's arbiters
+give the following order, which its lanes show. Each group reads the waiting
+lookup of the first bank at or after its lookup pointer, and the pointer then
+moves to the bank after the one read. Update reads take turns in the same way
+with a pointer of their own. Both pointers start at bank 0 after reset. Of a
+bank's two lookups in one group, a waiting replay is read ahead of a first
+lookup, and otherwise the older is read first. A group that loses no result to
+another group therefore answers each bank's lookups in this order.
+
+When the group is otherwise idle, a lookup's result is registered on the lane
+three cycles after the filter registers the lookup, and an update's
+acknowledge five cycles after the update. A wake for a way freed by an update
+leaves with its acknowledge. ``stat_sweep_done`` rises at the 257th clock edge
+after the edge that first samples ``rst_n`` high.
+
+A miss claims the lowest free way of its set. The victim pointer moves one
+cycle after the compare that marked the victim, so a compare of the same group
+in the next cycle still starts from the old pointer.
+
 Bank
 ----
 
