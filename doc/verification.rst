@@ -3,10 +3,10 @@ Verification plan
 
 The slice is verified by a self-checking testbench, ``hn_slice_tb``, which
 drives ``hn_slice`` from its ports alone and is written from *Interface of the
-slice*. The partitions are tested where they stand, inside the slice. The
-filter is also driven alone from its lanes by a second testbench,
-``hn_filter_tb`` (see *Filter lanes bench*), for what the slice's ports
-cannot show. Neither bench looks inside the design.
+slice*. The bank is tested where it stands, inside the slice. The filter has
+a testbench of its own, ``hn_filter_tb``, which drives it from its lanes and is
+written from the partition interface in *Plan of the slice* (see *Filter
+bench*). Neither bench looks inside the design.
 
 Testbench
 ---------
@@ -377,34 +377,180 @@ The sixth CompAck sent                        no update served within 80        
                                               cycles                            within 80 cycles
 ============================================  ================================  ==================================
 
-Filter lanes bench
-------------------
+Filter bench
+------------
 
-``hn_filter_tb`` drives ``hn_filter`` from the banks' side of its lanes
-(*Plan of the slice*, section *Partition interfaces*). It keeps each bank's
-lookup and update credits, sends a lookup or update only while it holds a
-credit, and waits for every result and acknowledge. It fails on a result or
-acknowledge that no lookup or update waits for, a credit beyond the slots, a
-wake that differs between the banks' lanes, and a parity error or lost update.
-Its one run, ``+test=lanes``, checks the cases below and that every credit
-has returned at the end.
+``hn_filter_tb`` is the filter's own testbench. It drives ``hn_filter`` from
+the banks' side of its lanes (*Plan of the slice*, sections *Partition
+interfaces* and *Filter*), four banks at once, and is what sign-off runs as
+the filter's bench. The slice's bench still runs around the filter at the
+filter level as an extra bench, with the sources of the stepping under test.
 
-================================================  ====================================================
-Case                                              Checks
-================================================  ====================================================
-A lookup from every bank to every group, sent     Each misses, and hits its claimed way once the sweep
-during the sweep                                  has ended.
-Eight lines in one set of each group, shared by   Every hit gives the state and presence of its way,
-two core pairs and then unique in a third         from each of the eight ways.
-A ninth line to that set                          PARK_SET, an eviction of one of the eight to its own
-                                                  bank, a hit on the victim as evicting, and after
-                                                  FREE and ``evict_done`` a wake of the set and a
-                                                  replay that claims the freed way.
-================================================  ====================================================
+Like a bank, the bench holds two lookup and two update credits for each group,
+sends at most one lookup and one update a cycle on each bank's lanes, and
+holds two eviction entries. It replays a parked lookup after a wake of its set,
+or after an eviction credit wake if it parked with PARK_CREDIT, and answers
+each eviction with FREE and then ``evict_done``.
 
-Sign-off runs it at the filter level as an extra bench beside the slice's
-bench, so that a filter mutant counts as caught when either bench fails. A
-release is judged on the slice's bench alone.
+Reference
+~~~~~~~~~
+
+A reference of the filter's outcome, written from the specification, keeps the
+tag, state and presence of every way of the 1,024 sets, each set's parked bit,
+each group's victim pointer and each bank's eviction credits. It takes the
+lookups in the order of their results, and a result that arrives in a given
+cycle left its compare three cycles earlier, so the reference sees the
+credits, marks and victim pointer as the compare saw them. Updates are applied
+when they are sent. The random runs allow that only where the order cannot
+change an outcome: a line has one lookup or update in flight at a time, and
+REMOVE and FREE wait until nothing else of their set is in flight and hold the
+set until they are acknowledged.
+
+Each cycle the bench checks the following at the lanes. A run passes only if
+none of them fails.
+
+=============================  ==================================================================
+Lane                           Check
+=============================  ==================================================================
+results                        Code, state and presence as the reference predicts, for a lookup
+                               that waits; no result during the sweep; one result a group a cycle.
+lookup credits                 Each returns with its result, in the same cycle and for the same
+                               group, and never beyond two.
+evictions                      Exactly the reference's winning marks of the cycle, each to the
+                               victim line's own bank; a mark that loses to a lower group owes
+                               its set a wake instead.
+acknowledges                   Only for a waiting update, in order within a bank and group, and
+                               after the update's credit has returned.
+wakes                          The same on all four banks' lanes. Each names a set that the
+                               reference owes a wake (a freed way, a lost mark, or a replay that
+                               claims a way while its set's parked bit is set), and every wake
+                               owed has come when the filter is at rest.
+eviction credit wakes          ``wake_credit`` on all banks, registered exactly two cycles after
+                               the filter registers some bank's ``evict_done``, and at no other
+                               time.
+status                         ``stat_sweep_done`` rises at the 257th edge after the one that
+                               samples ``rst_n`` high; no parity error and no lost update.
+=============================  ==================================================================
+
+Every lookup must be answered and every update acknowledged within 400 cycles.
+A run ends with every credit back in the bench.
+
+Runs
+~~~~
+
+=================================  ==============================================================
+Plusargs                           Checks
+=================================  ==============================================================
+``+test=sweep``                    A lookup from every bank to every group during the sweep. Each
+                                   waits for the sweep, misses, hits its claimed way and is removed.
+``+test=states``                   Eight lines fill one set of each group. Every way reports shared
+                                   and unique with its presence, a SHARE that drops a core pair and
+                                   an evicting way that takes a SHARE. A ninth line parks, its victim
+                                   is evicted to its own bank, a first lookup parks behind it beside
+                                   the freed way, and its replay takes the way.
+``+test=sets``                     Every set of every group (below).
+``+test=order``                    The order among bank lanes (below).
+``+test=latency``                  Results three cycles and acknowledges five cycles after the
+                                   filter registers the lookup or update, and the wake of a freed
+                                   way with its acknowledge, from every bank to every group.
+``+test=workload +seed=1`` and     Random traffic of 3,000 lookups on two crowded sets of 12 lines in
+``+seed=2``                        each group and 64 other lines, with updates of every operation.
+                                   The first gives the power workload and the figure
+                                   ``bench_cycles``.
+``+test=crowded +seed=3``          One set of 14 lines in each group, so that most lookups park.
+``+test=credits +seed=4``          Three crowded sets a group, with ``evict_done`` held back by 100
+                                   to 300 cycles for a third of the evictions, so that lookups park
+                                   on the eviction credits and losing marks occur.
+``+test=resets +seed=5``           Random traffic cut by two resets in mid-traffic, each followed by
+                                   the sweep and new traffic.
+=================================  ==============================================================
+
+The runs take the A1 rules with ``+stepping=a1``, as the slice's bench does.
+Only the update priority case of ``order`` differs between the steppings.
+
+Every set
+~~~~~~~~~
+
+Each group keeps one parked bit per set, and a bit written for the wrong row
+shows only in that row. The ``sets`` run therefore fills all 1,024 sets with
+eight lines each, two from each bank. A ninth line then parks in each set in
+rising order, marks a victim, and the victim is freed with FREE and
+``evict_done``. A tenth line sent to every set must park behind the ninth
+beside the free way, which shows each set's bit set by its own park. The
+ninths' replays then claim the free ways in rising row order within each
+group, and each must push a wake of its set. After an eleventh line has parked
+in every set in falling order, the tenths' replays do the same in falling
+order. A bit that another row's park or replay writes shows as a result, an
+eviction or a wake that the reference does not predict, or as a wake that it
+owes and does not see.
+
+Order among the bank lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Plan of the slice* (section *Filter lanes*) states the order that the
+filter's arbiters give. The ``order`` run checks it in each group five times,
+each time after a reset, so that both pointers start at bank 0. Lookups that
+the banks send during the sweep all wait for it, and the group meets them
+together. In the first pass every bank sends two first lookups. In the other
+four, one bank sends a replay behind a first lookup, the next a replay ahead of
+one, the third two replays and the fourth one first lookup, and the roles move
+on by one bank each pass, so that every slot of every bank holds a waiting
+replay once. The results must arrive in the order that the round robin from
+bank 0 gives, replays first, and within a bank the older first. Six rounds of
+lookups and six of updates from changing sets of banks in one cycle follow,
+whose results and acknowledges must arrive in the order that the pointers
+give.
+
+The last case sends eight lookups and eight updates to one group in two
+cycles. In A0 every lookup is read before the first update, so no
+acknowledge arrives before the last result. In A1 the group reads three
+updates ahead of the last six lookups, while six or more updates wait, so three
+acknowledges arrive before the last result.
+
+A broken copy
+~~~~~~~~~~~~~
+
+The bench was run on copies of the RTL, outside the repository, each broken
+on purpose, with the bench of commit 324bd42. It failed on every copy.
+
+============================================  ========================================================
+Copy                                          Runs that failed
+============================================  ========================================================
+``hn_filter_pick`` moves its pointer past     ``order`` (bank 2 read where bank 1 was due), ``sets``,
+the wrong bank (the low bit of the granted    and ``workload`` with seeds 1 and 2 (bank 3's updates
+bank inverted)                                never read)
+Group 3 never sets a parked bit               ``states`` (a MISS where a first lookup had to park
+                                              behind the parked one), ``sets``, ``workload``,
+                                              ``crowded``, ``credits`` and ``resets``
+One row's parked bit in group 2 is also       ``sets`` (no eviction where the row's own park was due
+written by the row two above it               to mark one)
+Slot 0 of every bank's lookup slots drops     ``order`` (bank 2 read where bank 1's replay was
+the replay flag of its record                 due), ``workload``, ``crowded``, ``credits`` and
+                                              ``resets``
+============================================  ========================================================
+
+The bench passes on the RTL as it stands.
+
+Figures
+~~~~~~~
+
+The figures count the filter's bench alone, as a release does.
+
+========  =================  =================  ===============  ===============  ==========
+Stepping  Mutants caught     Control mutants    Lines            Branches         Bench time
+========  =================  =================  ===============  ===============  ==========
+A0        29 of 30 (bar 26)  20 of 20 (bar 14)  412 of 412       140 of 140       2.7 s
+A1        29 of 30 (bar 26)  20 of 20 (bar 14)  416 of 416       140 of 140       2.4 s
+========  =================  =================  ===============  ===============  ==========
+
+They come from ``signoff run signoff/hn_filter.toml --only bench,mutants`` and
+``--only coverage`` (each with ``-D stepping=a1`` for A1, after ``make
+a1-rtl``) on commit 324bd42. Coverage leaves out the two parity points that
+the configuration excludes, and its bar is 90% of lines and of branches. Bench
+time is sign-off's ``rtl_simulation_s``, the sum of the ten runs against the
+configuration's 40 s. The one survivor of both draws is the age bit of a
+lookup slot with the busy term of its update inverted (see *Surviving
+mutants*).
 
 Coverage and mutants
 --------------------
@@ -412,37 +558,34 @@ Coverage and mutants
 Sign-off measures line and branch coverage over all runs, and draws mutants of
 the RTL, at each level: the bank (as ``u_bank0``), the filter and the whole
 slice. A mutant is caught when some run fails or hangs. The slice's
-partitions are RTL in every figure below. The coverage and the bank's mutant
-figures come from the bench of commit 333eef5. The filter's and the slice's
-mutant figures come from sign-off's bench and mutant checks alone, run on the
-RTL and bench of commit 539f470 with the reference model described above.
-The mutant checks of all three levels gave the same figures and survivors
+partitions are RTL in every figure below. The bank's and the slice's coverage
+and the bank's mutant figures come from the bench of commit 333eef5. The
+slice's mutant figures come from sign-off's bench and mutant checks alone, run
+on the RTL and bench of commit 539f470 with the reference model described
+above. The mutant checks of both levels gave the same figures and survivors
 again once the ``kept`` and ``priority`` runs were added and the three stress
-seeds joined in one run.
+seeds joined in one run. The filter's figures are described below the table.
 
 =========  =======  ========  ==============  ===============
 Level      Lines    Branches  Mutants caught  Control mutants
 =========  =======  ========  ==============  ===============
 hn_bank    99.8 %   99.5 %    29 of 30        19 of 20
-hn_filter  100 %    100 %     25 of 30        19 of 20
+hn_filter  100 %    100 %     29 of 30        20 of 20
 hn_slice   99.7 %   99.5 %    28 of 30        17 of 20
 =========  =======  ========  ==============  ===============
 
-The filter's figures are those of the slice's bench alone, on which a release
-is judged. With the filter lanes bench beside it, the filter's sign-off
-catches 27 of 30 and 19 of 20.
+The filter's figures are those of its own bench alone, on which a release is
+judged, and come from the runs of commit 324bd42 that *Filter bench* gives
+under *Figures*. A1 draws the same 50 mutants and gives the same figures. The
+slice's bench, run beside the filter's as an extra bench, catches no further
+mutant. With the slice's bench alone, the filter's sign-off of release 1.0
+caught 25 of 30 and 19 of 20.
 
-None of the filter's five survivors changes what the specification fixes at
-the slice's ports. Two of them change what it fixes at the filter's own lanes:
-reads granted during the sweep, which only a lookup sent before the sweep ends
-can show, and bit 0 of a hit's state, which the bank does not read. The filter
-lanes bench drives those lanes and catches both. The other three change
-nothing that the specification fixes at the filter's lanes either. Two
-mutants of a group's lookup pick change only the order and the latency of
-lookups under contention, and the age bit of a lookup slot with the busy term
-of its update inverted is equivalent (see *Surviving mutants*). The slice's
-third surviving control mutant, the set compare of a parked entry's wake
-stuck, only adds filter accesses (see *Surviving mutants*).
+The filter's one survivor, the age bit of a lookup slot with the busy term of
+its update inverted, is equivalent at the filter's lanes (see *Surviving
+mutants*). The slice's third surviving control mutant, the set compare of a
+parked entry's wake stuck, only adds filter accesses (see *Surviving
+mutants*).
 
 The filter's parity check and the parity error count are left out of the
 coverage at the filter and slice levels, because a way fails its parity check
@@ -485,20 +628,23 @@ inverted in the pointer's increment           granted bank inverted, the pointer
                                               lookup waits there, so banks that keep the group busy fill
                                               their entries and stop sending lookups. In the filter run a
                                               pointer with bit 1 set picks another bank than the true
-                                              pointer in 344 of group 3's lookup reads, and every run still
-                                              passes on either mutant.
+                                              pointer in 344 of group 3's lookup reads, and every run of the
+                                              slice's bench still passes on either mutant. At the filter
+                                              level the filter's bench checks the order that *Plan of the
+                                              slice* (section *Filter lanes*) states, and its ``order`` run
+                                              catches both.
 Age bit of a bank's two lookup slots in a     Inverted, it changes only the order of one bank's two waiting
-group (``hn_filter_lookup_slots``, older)     first lookups, or two replays, in one group. A waiting replay
-                                              still goes first, and *Plan of the slice* (section *Filter*)
-                                              lets lookups of one bank to one group be answered out of
-                                              order. With the busy term of its update inverted, it names
-                                              the slot whose record leaves as a new one loads. The head
-                                              select passes over that empty slot, and the next load sets
-                                              the bit right. A proof of the true and the mutated slots side
-                                              by side, given only that a grant finds a head and that a
-                                              result is sent in the cycle after its grant, shows equal
-                                              heads in every cycle whatever the bank sends, so the mutant
-                                              is equivalent at the filter's lanes (``make mutant-proofs``).
+group (``hn_filter_lookup_slots``, older)     first lookups, or two replays, in one group, which the slice's
+                                              ports do not show. The filter's bench checks that order at its
+                                              lanes and catches it. With the busy term of its update
+                                              inverted, it names the slot whose record leaves as a new one
+                                              loads. The head select passes over that empty slot, and the
+                                              next load sets the bit right. A proof of the true and the
+                                              mutated slots side by side, given only that a grant finds a
+                                              head and that a result is sent in the cycle after its grant,
+                                              shows equal heads in every cycle whatever the bank sends, so
+                                              the mutant is equivalent at the filter's lanes (``make
+                                              mutant-proofs``).
                                               The same proof fails on the control mutant with the bit
                                               itself inverted (``make fault-mutant-proofs``).
 Result lane lost to a lookup of any bank      The group reads its lookup again, as after a real conflict, so
