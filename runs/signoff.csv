@@ -11,18 +11,18 @@ hn_bank-a0,bench_util_req_out_pct,49.8
 hn_bank-a0,bench_util_rsp_in_pct,72
 hn_bank-a0,bench_util_rsp_out_pct,49.5
 hn_bank-a0,bench_util_snp_out_pct,1.2
-hn_bank-a0,cell_area_um2,4285.11
+hn_bank-a0,cell_area_um2,4304.91
 hn_bank-a0,core_area_um2,9975.87
 hn_bank-a0,die_area_um2,10458.1
 hn_bank-a0,excepted_endpoints,0
 hn_bank-a0,exceptions,2
-hn_bank-a0,hold_slack_ns,0.005254
+hn_bank-a0,hold_slack_ns,0.005027
 hn_bank-a0,period_ns,1.111
-hn_bank-a0,power_mw,9.82293
-hn_bank-a0,setup_slack_ns,0.024146
+hn_bank-a0,power_mw,9.88218
+hn_bank-a0,setup_slack_ns,0.024666
 hn_bank-a0,synth_cells,21943
-hn_bank-a0,timed_endpoints,23924
-hn_bank-a0,wire_length_um,164740
+hn_bank-a0,timed_endpoints,23904
+hn_bank-a0,wire_length_um,164503
 hn_bank-a1,bench_cycles,6051
 hn_bank-a1,bench_latency_cycles_max,13
 hn_bank-a1,bench_requests_per_kcycle,1000
