@@ -35,18 +35,18 @@ hn_bank-a1,bench_util_req_out_pct,49.9
 hn_bank-a1,bench_util_rsp_in_pct,71.2
 hn_bank-a1,bench_util_rsp_out_pct,49.7
 hn_bank-a1,bench_util_snp_out_pct,0.8
-hn_bank-a1,cell_area_um2,4285.11
+hn_bank-a1,cell_area_um2,4304.91
 hn_bank-a1,core_area_um2,9975.87
 hn_bank-a1,die_area_um2,10458.1
 hn_bank-a1,excepted_endpoints,0
 hn_bank-a1,exceptions,2
-hn_bank-a1,hold_slack_ns,0.005321
+hn_bank-a1,hold_slack_ns,0.00499
 hn_bank-a1,period_ns,1.111
-hn_bank-a1,power_mw,10.0878
-hn_bank-a1,setup_slack_ns,-0.161275
-hn_bank-a1,synth_cells,22025
-hn_bank-a1,timed_endpoints,23928
-hn_bank-a1,wire_length_um,166502
+hn_bank-a1,power_mw,10.148
+hn_bank-a1,setup_slack_ns,0.02612
+hn_bank-a1,synth_cells,27144
+hn_bank-a1,timed_endpoints,23908
+hn_bank-a1,wire_length_um,165348
 hn_filter-a0,bench_cycles,6033
 hn_filter-a0,bench_latency_cycles_max,13
 hn_filter-a0,bench_requests_per_kcycle,1000
