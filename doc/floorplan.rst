@@ -269,14 +269,17 @@ the A1 stepping adds no clock sink.
 The mix and the places follow the cost of the A1 changes (*Plan of the
 slice*, *A1 stepping*). Besides the grid, the bank has nine clusters at the
 points of its patch, each holding the cells that the patch's gates take
-there (*Plan of the slice*, *Metal-only patch*), and kits stand in clusters
-of two columns, six beside each filter group's update queues. The top has no
-A1 change and only its grid.
+there (*Plan of the slice*, *Metal-only patch*). The filter has four SLVT
+clusters for each group, beside the lookup want roots, the update counts,
+the acknowledge queue and the read stage, which together hold 336 gates.
+The top has no A1 change and only its grid.
 
 =========  =====  ========  ==========  ====================  =========================
 Level      Grid   Clusters  Two-input   Inverters and AOI     A1 change needs
 =========  =====  ========  ==========  ====================  =========================
 hn_bank    90     9         391         207 and 101           84 (40, 33 and 11)
-hn_filter  216    4 x 6     960         480 and 240           121 (90, 25 and 6),
-                                                              29 to 31 in each group
+hn_filter  216    16        864 on the  432 and 216 on the    187 (122, 12 and 25,
+                  (336        grid        grid                  with 8 XOR and 20
+                  gates)                                        buffers), 46 to 47 in
+                                                                each group
 =========  =====  ========  ==========  ====================  =========================
