@@ -108,9 +108,14 @@ allowed order:
   long as the eviction has not snooped the Evict's core pair, and then
   accepts no such snoop. A snoop of that core pair shows that the eviction
   went first, so the Comp must come after the eviction has finished, or the
-  Evict was refused. If the Evict is refused while the eviction runs, and its
-  core pair was a certain holder when the eviction started, the eviction
-  must snoop it.
+  Evict was refused.
+* The RetryAck of an Evict may appear after later requests or an eviction of
+  its line have started, and these carry the Evict's core pair as uncertain.
+  A refused Evict reached its bank ahead of them and left its core pair in
+  the filter, so the RetryAck makes the core pair a certain holder for each
+  of them. A ReadUnique that invalidates holders, or an eviction, that has
+  not yet snooped that core pair must still snoop it, and an eviction that
+  seemed finished is held open until the snoop appears.
 
 Retries are judged from what the ports show. A RetryAck is accepted only if
 the bank may have been full: its entries in use, counting every request that
@@ -212,7 +217,8 @@ Plusargs                         Checks
 ``+test=filter``                 Full sets, victims and parked lookups, and a miss that waits for a way in every
                                  set of every group (table below).
 ``+test=retry``                  Full banks, RetryAck and PCrdGrant per class, credited returns racing new
-                                 requests, and the order of grants in every bank.
+                                 requests, and the order of grants in every bank. Evicts refused while the
+                                 completion channel is stalled, and an eviction of one of their lines.
 ``+test=resets``                 Each reset alone in mid-traffic and across register accesses (table below).
 ``+test=registers``              Register map, misaligned and unmapped addresses, read-only writes, errors and
                                  write-one-to-clear, responses that no entry expects, new node IDs in every flit,
@@ -292,6 +298,11 @@ Bank full of reads, every class retried, credited returns racing    retry       
 new requests, grants by class
 AllowRetry clear without a grant, on a free and on a full bank      retry
 of either class
+Each line of a full set shared by two core pairs, one of which      retry
+sends Evict to a full bank while the completion channel is
+stalled; a miss evicts one of the lines, whose eviction must snoop
+both holders although the RetryAck appears only after it has
+finished; the Evicts then return with their grants
 Kept entries of one bank: a read refused while only they are        kept        DR-7, DR-21
 free, write-backs and an Evict taking them, their grants going to
 write-backs alone, and a new read refused beside a credited one

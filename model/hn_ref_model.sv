@@ -46,7 +46,7 @@ package hn_ref_model;
     bit retry_expected = 0;
     bit passed = 0;
     ref_txn overtaken_by;
-    bit held_at_eviction = 0;
+    ref_txn started_behind[$];
     bit must_accept = 0;
     bit must_retry = 0;
     bit freed = 0;
@@ -590,6 +590,7 @@ package hn_ref_model;
               p.passed = 1;
               if (l.presence[p.core]) l.maybe[p.core] = 1;
             end
+            p.started_behind.push_back(t);
           end else begin
             if (p.credited) fail($sformatf("credited return %s was overtaken by %s", p.name(), t.name()));
             p.retry_expected = 1;
@@ -748,7 +749,7 @@ package hn_ref_model;
           fail($sformatf("eviction of line 0x%010h started while %s was in flight", f.line, p.name()));
         end else if (p.status == ST_PENDING && p.req.opcode == OPC_EVICT) begin
           p.overtaken_by = t;
-          p.held_at_eviction = l.presence[p.core] && !l.maybe[p.core];
+          p.started_behind.push_back(t);
           if (l.presence[p.core]) l.maybe[p.core] = 1;
         end
       end
@@ -964,12 +965,7 @@ package hn_ref_model;
       if (t.credited) fail($sformatf("credited return %s was refused with RetryAck", t.name()));
       t.status = ST_RETRIED;
 
-      // a refused Evict leaves its holder to the eviction that overtook it
-      if (t.req.opcode == OPC_EVICT && !t.passed && t.held_at_eviction && t.overtaken_by.status == ST_ACTIVE && t.overtaken_by.snp_opt[t.core]) begin
-        t.overtaken_by.snp_opt[t.core] = 0;
-        t.overtaken_by.snp_req[t.core] = 1;
-        lines[t.line].maybe[t.core] = 0;
-      end
+      if (t.req.opcode == OPC_EVICT) keep_refused_holder(t);
       open_txns--;
       retry_acks++;
       clean_queue(lines[t.line]);
@@ -984,6 +980,34 @@ package hn_ref_model;
       j.txn = t;
       j.due = now + RETRY_JUDGE_DELAY;
       judges.push_back(j);
+    endfunction
+
+    // A refused Evict reached its bank ahead of every request and eviction of
+    // its line that started while it waited, and left its core pair in the
+    // filter. Each of them that could still snoop that core pair must do so,
+    // an eviction that seemed finished included.
+    function void keep_refused_holder(ref_txn t);
+      ref_line l;
+      l = lines[t.line];
+      foreach (t.started_behind[i]) begin
+        ref_txn x;
+        x = t.started_behind[i];
+        if (!x.snp_opt[t.core] || x.snp_sent[t.core]) continue;
+        if (x.status == ST_DONE && (x.freed || !x.victim)) begin
+          fail($sformatf("%s was refused, but %s, which started after its capture, finished without snooping core pair %0d",
+                         t.name(), x.name(), t.core));
+          continue;
+        end
+        if (x.status == ST_DONE) begin
+          x.status = ST_ACTIVE;
+          open_txns++;
+          l.queue.push_front(x);
+        end
+        x.snp_opt[t.core] = 0;
+        x.snp_req[t.core] = 1;
+        if (x.kind == K_INVAL && !x.mrd_seen) x.mrd_allowed = 0;
+      end
+      if (l.maybe[t.core] && floating_evict(l, t.core) == null) l.maybe[t.core] = 0;
     endfunction
 
     function void on_grant(rsp_flit_t f);

@@ -1286,7 +1286,59 @@ module hn_tb_tests
     wait_idle("retried write-backs and Evicts", 40000);
     drain("class retry");
     check_counters();
+    refused_evicts();
     grant_rounds();
+  endtask
+
+  // Each line of a full set is shared by two core pairs, and the lines lie
+  // in banks 0 to 2, which are full. The Evict of one holder of every line
+  // is refused while the completion channel is stalled, so that its RetryAck
+  // is held. A miss from bank 3 then evicts one of the lines, and the
+  // eviction must snoop both holders, because the refused Evict left its
+  // core pair in the filter. The RetryAck is seen only after the eviction
+  // has finished, and the Evicts then return with their grants.
+  task automatic refused_evicts();
+    tb_request holders[$];
+    tb_request fillers[$];
+    tb_request evicts[8];
+    logic [37:0] lines[8];
+    tb_request miss;
+    int credits;
+    int seen;
+    int victim;
+
+    for (int k = 0; k < 8; k++) begin
+      lines[k] = set_line(1, 60, 50 + k, k % 3);
+      void'(env.issue(16 + k, OPC_READSHARED, lines[k]));
+      void'(env.issue(24 + k, OPC_READSHARED, lines[k]));
+    end
+    wait_idle("lines shared by two core pairs");
+    for (int bank = 0; bank < 3; bank++) fill_bank(bank, 0, holders);
+
+    // reads that the full banks refuse take every completion credit
+    env.out_limit[2] = 0;
+    credits = env.out_view[2];
+    for (int k = 0; k < credits; k++) fillers.push_back(env.issue(24 + k % 8, OPC_READSHARED, fresh_line(k % 3)));
+    foreach (fillers[k]) wait_retried(fillers[k], "read that takes a completion credit");
+    if (env.out_view[2] != 0) env.fail($sformatf("the slice kept %0d completion credits after its RetryAcks", env.out_view[2]));
+    for (int k = 0; k < 8; k++) evicts[k] = env.issue(16 + k, OPC_EVICT, lines[k]);
+    foreach (evicts[k]) wait_captured(evicts[k]);
+
+    seen = env.victim_lines.size();
+    miss = env.issue(31, OPC_READSHARED, set_line(1, 60, 58, 3));
+    wait_request(miss, "miss to a set whose lines have refused Evicts", 2000);
+    // one eviction snoop for each holder of the victim
+    victim = -1;
+    for (int k = 0; k < 8; k++) if (env.victim_lines.size() > seen && env.victim_lines[seen] == lines[k]) victim = k;
+    for (int k = seen; k < env.victim_lines.size(); k++) if (victim >= 0 && env.victim_lines[k] != lines[victim]) victim = -1;
+    if (victim < 0) env.fail("a miss to a full set of lines with refused Evicts did not evict exactly one of them");
+    else if (evicts[victim].retries != 0) env.fail("the RetryAck of the evicted line's Evict left before the eviction finished");
+
+    env.out_limit[2] = LINK_CREDIT_MAX;
+    foreach (evicts[k]) wait_retried(evicts[k], "Evict to a full bank");
+    foreach (holders[k]) free_holder(holders[k]);
+    wait_idle("Evicts returned with their grants", 40000);
+    drain("refused Evicts");
   endtask
 
   // Every bank stays full while one core pair at a time waits for a grant of
