@@ -50,6 +50,7 @@ package hn_ref_model;
     bit must_accept = 0;
     bit must_retry = 0;
     bit freed = 0;
+    bit counted_done = 0;
     bit tag_valid = 0;
     logic [11:0] tag = '0;
     int kind = 0;
@@ -111,6 +112,9 @@ package hn_ref_model;
     ref_txn by_request[logic [18:0]];
     ref_txn by_tag[logic [11:0]];
     ref_txn bank_list[4][$];
+    ref_txn done_list[4][$];
+    int done_live[4];
+    int done_writebacks[4];
     int next_id = 0;
 
     int unused[4][2];
@@ -163,6 +167,9 @@ package hn_ref_model;
       by_tag.delete();
       for (int b = 0; b < 4; b++) begin
         bank_list[b].delete();
+        done_list[b].delete();
+        done_live[b] = 0;
+        done_writebacks[b] = 0;
         grants_total[b] = 0;
         returns_total[b] = 0;
         last_grant_class[b] = -1;
@@ -247,23 +254,57 @@ package hn_ref_model;
 
     // bank occupancy as far as the ports show it
 
+    // Finished transactions move to a list of their own in the order they
+    // finished, and are counted there until their entry is seen freed or
+    // FREE_GRACE has passed, so that a count needs no walk over them.
     function void bank_counts(int bank, ref_txn except, output int live_hi, output int live_lo, output int writebacks_hi);
-      ref_txn keep[$];
+      int kept = 0;
+      int size = 0;
       live_hi = 0;
       live_lo = 0;
       writebacks_hi = 0;
-      for (int i = 0; i < bank_list[bank].size(); i++) begin
+      while (done_list[bank].size() > 0 && (done_list[bank][0].freed || now - done_list[bank][0].t_done > FREE_GRACE)) begin
+        ref_txn t;
+        t = done_list[bank].pop_front();
+        uncount_done(t);
+      end
+      size = bank_list[bank].size();
+      for (int i = 0; i < size; i++) begin
         ref_txn t;
         t = bank_list[bank][i];
-        if (t.status == ST_RETRIED) continue;
-        if (t.status == ST_DONE && (t.freed || now - t.t_done > FREE_GRACE)) continue;
-        keep.push_back(t);
+        if (t.status != ST_PENDING && t.status != ST_ACTIVE) continue;
+        if (kept != i) bank_list[bank][kept] = t;
+        kept++;
         if (t == except) continue;
         live_hi++;
         if (t.status == ST_ACTIVE) live_lo++;
         if (t.cls) writebacks_hi++;
       end
-      bank_list[bank] = keep;
+      for (int i = kept; i < size; i++) void'(bank_list[bank].pop_back());
+      live_hi += done_live[bank];
+      writebacks_hi += done_writebacks[bank];
+    endfunction
+
+    function void count_done(ref_txn t);
+      if (t.victim || t.freed) return;
+      t.counted_done = 1;
+      done_list[t.bank].push_back(t);
+      done_live[t.bank]++;
+      if (t.cls) done_writebacks[t.bank]++;
+    endfunction
+
+    function void uncount_done(ref_txn t);
+      if (!t.counted_done) return;
+      t.counted_done = 0;
+      done_live[t.bank]--;
+      if (t.cls) done_writebacks[t.bank]--;
+    endfunction
+
+    // the entry of a finished transaction is known to be free
+    function void release_entry(ref_txn t);
+      if (t.freed) return;
+      t.freed = 1;
+      uncount_done(t);
     endfunction
 
     // A request waits in the bank's input buffer while the one ahead of it
@@ -283,9 +324,8 @@ package hn_ref_model;
 
     function void mark_all_freed();
       for (int b = 0; b < 4; b++) begin
-        for (int i = 0; i < bank_list[b].size(); i++) begin
-          if (bank_list[b][i].status == ST_DONE) bank_list[b][i].freed = 1;
-        end
+        foreach (done_list[b][i]) release_entry(done_list[b][i]);
+        done_list[b].delete();
       end
     endfunction
 
@@ -598,7 +638,7 @@ package hn_ref_model;
         end
       end
       if (now - 1 <= l.t_last_done) fail($sformatf("%s started before the last flit of its predecessor was captured", t.name()));
-      if (l.last_done != null) l.last_done.freed = 1;
+      if (l.last_done != null) release_entry(l.last_done);
 
       t.status = ST_ACTIVE;
       t.t_first = now;
@@ -754,7 +794,7 @@ package hn_ref_model;
         end
       end
       if (now - 1 <= l.t_last_done) fail($sformatf("eviction of line 0x%010h started before the last flit of its predecessor was captured", f.line));
-      if (l.last_done != null) l.last_done.freed = 1;
+      if (l.last_done != null) release_entry(l.last_done);
       l.queue.push_front(t);
 
       definite = l.presence & ~l.maybe;
@@ -864,6 +904,7 @@ package hn_ref_model;
         v.kind = K_EV;
         v.t_first = now;
         v.t_done = now;
+        count_done(v);
         accepted++;
         if (l.maybe[v.core]) begin
           l.maybe[v.core] = 0;
@@ -898,6 +939,7 @@ package hn_ref_model;
       t.status = ST_DONE;
       open_txns--;
       t.t_done = now;
+      count_done(t);
       if (!t.victim) refresh_room(t.bank);
       // an Evict's Comp may wait in the egress after its entry has gone
       if (t.kind != K_EV) l.t_last_done = now;
@@ -1121,7 +1163,7 @@ package hn_ref_model;
       old = tag_owner(tag);
       if (old != null && old != t) begin
         if (old.status == ST_ACTIVE) fail($sformatf("%s took tag 0x%03h while %s still holds it", t.name(), tag, old.name()));
-        old.freed = 1;
+        release_entry(old);
       end
       t.tag = tag;
       t.tag_valid = 1;
