@@ -189,6 +189,8 @@ package hn_tb_env;
     tb_core cores[32];
     int memory_version[logic [37:0]];
     int latest[logic [37:0]];
+    int holders_of[logic [37:0]];
+    int uniques_of[logic [37:0]];
     tb_event wheel[longint][$];
     int events_pending = 0;
     int next_request_id = 0;
@@ -314,6 +316,8 @@ package hn_tb_env;
       for (int c = 0; c < 32; c++) begin
         cores[c] = new(c);
       end
+      holders_of.delete();
+      uniques_of.delete();
       // lines in the core pairs are lost with the filter, so memory becomes the latest copy
       foreach (latest[line]) latest[line] = memory_version.exists(line) ? memory_version[line] : 0;
       probe_armed = 0;
@@ -437,6 +441,8 @@ package hn_tb_env;
       int old = 0;
       c = cores[core];
       old = c.line_state(line);
+      count_holder(line, old, -1);
+      count_holder(line, new_state, 1);
       if (new_state == CS_I) begin
         c.state.delete(line);
         c.version.delete(line);
@@ -452,17 +458,22 @@ package hn_tb_env;
       check_owners(line);
     endfunction
 
+    // copies of each line over all core pairs, kept with every state change
+    function void count_holder(logic [37:0] line, int state, int step);
+      if (state == CS_I) return;
+      if (!holders_of.exists(line)) begin
+        holders_of[line] = 0;
+        uniques_of[line] = 0;
+      end
+      holders_of[line] += step;
+      if (state == CS_UC || state == CS_UD) uniques_of[line] += step;
+    endfunction
+
     function void check_owners(logic [37:0] line);
       int unique_holders = 0;
       int holders = 0;
-      unique_holders = 0;
-      holders = 0;
-      for (int p = 0; p < 32; p++) begin
-        int s = 0;
-        s = cores[p].line_state(line);
-        if (s != CS_I) holders++;
-        if (s == CS_UC || s == CS_UD) unique_holders++;
-      end
+      holders = holders_of.exists(line) ? holders_of[line] : 0;
+      unique_holders = uniques_of.exists(line) ? uniques_of[line] : 0;
       if (unique_holders > 1 || (unique_holders == 1 && holders > 1)) begin
         string text;
         text = "";
