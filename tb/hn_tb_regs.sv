@@ -23,6 +23,7 @@ module hn_tb_regs
   bit ack_was_high;
   bit main_access;
   bit reset_acted;
+  realtime idle_since;
 
   initial begin
     errors = 0;
@@ -35,6 +36,7 @@ module hn_tb_regs
     ack_was_high = 0;
     main_access = 0;
     reset_acted = 0;
+    idle_since = -1.0;
     reg_req = 0;
     reg_write = 0;
     reg_addr = 0;
@@ -73,9 +75,10 @@ module hn_tb_regs
     ack_was_high = ack_now;
   end
 
-  // raise a request in the next mgmt_clk cycle and leave it up
+  // raise a request at the next mgmt_clk edge, or at once on the edge at
+  // which the last access ended, and leave it up
   task automatic raise(input bit write, input logic [7:0] address, input logic [31:0] wdata);
-    @(posedge mgmt_clk);
+    if ($realtime != idle_since) @(posedge mgmt_clk);
     reg_req <= 1'b1;
     reg_write <= write;
     reg_addr <= address;
@@ -113,6 +116,7 @@ module hn_tb_regs
       @(posedge mgmt_clk);
       if (reg_ack !== 1'b1) begin
         ack_seen_for_request = 0;
+        idle_since = $realtime;
         return;
       end
     end
