@@ -33,8 +33,9 @@ Memory side             Returns CompData to the requester for ReadNoSnp, writes 
                         back until a case lets them go.
 Data channel            Carries CompData and write data between core pairs and memory with a
                         delay, since the slice moves no data.
-Register master         Runs the four-phase handshake on ``mgmt_clk`` and watches it for a
-                        missing, extra or early acknowledge.
+Register master         Runs the four-phase handshake on ``mgmt_clk``, starting an access on the
+                        edge at which the previous one ended, and watches it for a missing,
+                        extra or early acknowledge.
 Reference model         Predicts every outbound flit and every register read (below).
 Scoreboard              Checks single ownership on every state change and data freshness on
                         every CompData and memory write.
@@ -240,6 +241,54 @@ In A1 a full bank (``retry``, ``registers``, ``stalls``) holds reads that keep
 their CompAck in entries 0 to 29 and, in the kept entries, two WriteBackFulls
 whose memory side holds back its Comp until the case lets the bank empty.
 
+Run time
+~~~~~~~~
+
+Sign-off counts the bench's time as the processor seconds of all twelve
+runs together, which it runs side by side. A profile of the runs (``perf
+record`` on the bench that sign-off builds) puts over 80% of every run in the
+design's own evaluation, about 0.2 ms for each ``clk`` cycle on this machine
+whatever the traffic. The reference model and the bench took the rest, most
+in the workload run (29%, of which 13% was the model walking a bank's
+finished transactions for every request). The time therefore follows the
+cycles that the runs simulate, and it grows by a quarter or more when the
+machine is loaded, since the runs then share its cores with other work.
+
+The model now counts a bank's finished transactions as they finish, the bench
+keeps the copies of each line as counts for its single-owner check, and the
+register master starts an access on the ``mgmt_clk`` edge at which the
+previous one ended. No check and no case was dropped, and the ``retry`` run
+gained the case of refused Evicts (about 700 cycles).
+
+The table gives each run's cycles and processor seconds in ``signoff run
+signoff/hn_bank.toml --only bench`` at commit f222128 and at commit f892497.
+Both ran beside other jobs on the machine, so single runs vary by 10 to 30%
+between runs of the same bench, and only the totals compare.
+
+===========================  ==============  =========  ==============  =========
+Run                          Cycles, before  s, before  Cycles, after   s, after
+===========================  ==============  =========  ==============  =========
+``workload``                 6,033           2.30       5,988           1.59
+``groups``                   7,681           2.91       7,636           2.49
+``latency``                  2,946           0.84       2,901           0.73
+``order``                    12,406          3.28       12,361          2.69
+``filter``                   39,850          12.19      39,751          12.93
+``retry``                    15,340          4.24       16,042          4.43
+``resets``                   8,338           2.26       7,987           2.14
+``registers``                12,514          3.44       11,632          3.13
+``stalls``                   8,464           2.28       8,419           2.13
+``stress +seeds=1,2,18``     21,425          6.84       21,290          7.11
+``kept``                     3,189           0.85       3,090           0.57
+``priority``                 1,722           0.50       1,677           0.40
+all                          139,908         41.9       138,774         40.3
+===========================  ==============  =========  ==============  =========
+
+The same two benches, built as sign-off builds them and run one run at a time
+on each in turn on the same loaded machine, took 41.0 and 39.0 s. The bench
+still does not run under 40 s with a margin, because the cycles that the
+design's evaluation costs dominate, and a shorter run would drop cases or
+traffic.
+
 Directed cases
 --------------
 
@@ -439,6 +488,12 @@ hn_filter  100 %    100 %     25 of 30        19 of 20
 hn_slice   99.7 %   99.5 %    28 of 30        17 of 20
 =========  =======  ========  ==============  ===============
 
+At commit f892497, ``signoff run signoff/hn_bank.toml --only bench,mutants``
+catches 29 of 30 and 18 of 20 at the bank. The control draw now holds the
+term ``!replay_waiting`` of ``lookup_fast_ok`` stuck at 0 beside
+``replay_waiting`` stuck at 0, and the bench of commit f222128 misses it as
+well (see *Surviving mutants*).
+
 The filter's figures are those of the slice's bench alone, on which a release
 is judged. With the filter lanes bench beside it, the filter's sign-off
 catches 27 of 30 and 19 of 20.
@@ -560,6 +615,10 @@ An entry that does not see that a replay      A first lookup of that entry may l
 waits (``replay_waiting`` stuck)              bank. The filter still parks a first miss behind the misses
                                               that wait on its set, so only the order of lookups to different
                                               sets, which is free, and latency change.
+No lookup straight from the allocation        Every first lookup then leaves through the issue stage, a
+stage (``lookup_fast_ok``, its                cycle or two later. With it the latency run gives 15 cycles,
+``!replay_waiting`` term stuck at 0)          within the specification's 16, and the stream runs still
+                                              reach 1,000 requests per 1,000 cycles.
 Bit 5 of the margin less two                  A grant in the cycle of an acceptance needs a margin of two or
 (``hn_bank_grants``)                          more, and the margin is at most ``ENTRIES``, so the margin less
                                               two is at most 30 and its bit 5 is always zero.
