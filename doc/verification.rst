@@ -492,7 +492,9 @@ At commit f892497, ``signoff run signoff/hn_bank.toml --only bench,mutants``
 catches 29 of 30 and 18 of 20 at the bank. The control draw now holds the
 term ``!replay_waiting`` of ``lookup_fast_ok`` stuck at 0 beside
 ``replay_waiting`` stuck at 0, and the bench of commit f222128 misses it as
-well (see *Surviving mutants*).
+well (see *Surviving mutants*). ``signoff run signoff/hn_slice.toml --only
+bench,mutants`` at the same commit catches 28 of 30 and 17 of 20 at the
+slice, as in the table.
 
 The filter's figures are those of the slice's bench alone, on which a release
 is judged. With the filter lanes bench beside it, the filter's sign-off
