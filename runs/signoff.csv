@@ -47,30 +47,19 @@ hn_bank-a1,setup_slack_ns,0.02612
 hn_bank-a1,synth_cells,27144
 hn_bank-a1,timed_endpoints,23908
 hn_bank-a1,wire_length_um,165348
-hn_filter-a0,bench_cycles,6033
-hn_filter-a0,bench_latency_cycles_max,13
-hn_filter-a0,bench_requests_per_kcycle,1000
-hn_filter-a0,bench_stride_16_requests_per_kcycle,1000
-hn_filter-a0,bench_stride_1_requests_per_kcycle,1000
-hn_filter-a0,bench_stride_2_requests_per_kcycle,1000
-hn_filter-a0,bench_stride_64_requests_per_kcycle,1000
-hn_filter-a0,bench_util_req_in_pct,100
-hn_filter-a0,bench_util_req_out_pct,49.8
-hn_filter-a0,bench_util_rsp_in_pct,72
-hn_filter-a0,bench_util_rsp_out_pct,49.5
-hn_filter-a0,bench_util_snp_out_pct,1.2
-hn_filter-a0,cell_area_um2,6329.83
+hn_filter-a0,bench_cycles,2368
+hn_filter-a0,cell_area_um2,6325.46
 hn_filter-a0,core_area_um2,54066.8
 hn_filter-a0,die_area_um2,55274.3
 hn_filter-a0,excepted_endpoints,0
 hn_filter-a0,exceptions,2
-hn_filter-a0,hold_slack_ns,0.010281
+hn_filter-a0,hold_slack_ns,0.003635
 hn_filter-a0,period_ns,1.111
-hn_filter-a0,power_mw,97.1764
-hn_filter-a0,setup_slack_ns,0.01533
+hn_filter-a0,power_mw,100.211
+hn_filter-a0,setup_slack_ns,0.013398
 hn_filter-a0,synth_cells,28026
-hn_filter-a0,timed_endpoints,34388
-hn_filter-a0,wire_length_um,648140
+hn_filter-a0,timed_endpoints,34340
+hn_filter-a0,wire_length_um,645116
 hn_filter-a1,bench_cycles,6051
 hn_filter-a1,bench_latency_cycles_max,13
 hn_filter-a1,bench_requests_per_kcycle,1000
