@@ -181,10 +181,12 @@ define expect_failure
 endef
 
 .PHONY: fault-unconstrained fault-unmatched fault-macro fault-supply
+# The A1 clusters are left out: they find their points by the names of nets
+# that placement's repair keeps only under the bank's own constraints.
 fault-unconstrained: $(BANK_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(FAULTS)
 	sed '/^set_output_delay.*\$$filter_outputs$$/d' constraints/hn_bank/func.sdc > $(FAULTS)/unconstrained.sdc
-	$(call expect_failure,fault_unconstrained,3_2_place_iop.odb 2_floorplan.sdc,do-3_3_place_gp LEVEL_SDC=$(PROJECT_DIR)/$(FAULTS)/unconstrained.sdc,check_setup finds faults,$(FAULTS)/unconstrained.sdc)
+	$(call expect_failure,fault_unconstrained,3_2_place_iop.odb 2_floorplan.sdc,do-3_3_place_gp LEVEL_SDC=$(PROJECT_DIR)/$(FAULTS)/unconstrained.sdc SPARE_CLUSTERS_TCL=/dev/null,check_setup finds faults,$(FAULTS)/unconstrained.sdc)
 
 fault-unmatched: $(BANK_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(FAULTS)
