@@ -60,30 +60,19 @@ hn_filter-a0,setup_slack_ns,0.013398
 hn_filter-a0,synth_cells,28026
 hn_filter-a0,timed_endpoints,34340
 hn_filter-a0,wire_length_um,645116
-hn_filter-a1,bench_cycles,6051
-hn_filter-a1,bench_latency_cycles_max,13
-hn_filter-a1,bench_requests_per_kcycle,1000
-hn_filter-a1,bench_stride_16_requests_per_kcycle,1000
-hn_filter-a1,bench_stride_1_requests_per_kcycle,1000
-hn_filter-a1,bench_stride_2_requests_per_kcycle,1000
-hn_filter-a1,bench_stride_64_requests_per_kcycle,1000
-hn_filter-a1,bench_util_req_in_pct,100
-hn_filter-a1,bench_util_req_out_pct,49.9
-hn_filter-a1,bench_util_rsp_in_pct,71.2
-hn_filter-a1,bench_util_rsp_out_pct,49.7
-hn_filter-a1,bench_util_snp_out_pct,0.8
-hn_filter-a1,cell_area_um2,6329.83
+hn_filter-a1,bench_cycles,2421
+hn_filter-a1,cell_area_um2,6325.46
 hn_filter-a1,core_area_um2,54066.8
 hn_filter-a1,die_area_um2,55274.3
 hn_filter-a1,excepted_endpoints,0
 hn_filter-a1,exceptions,2
-hn_filter-a1,hold_slack_ns,0.010122
+hn_filter-a1,hold_slack_ns,0.004148
 hn_filter-a1,period_ns,1.111
-hn_filter-a1,power_mw,97.217
-hn_filter-a1,setup_slack_ns,-0.28479
-hn_filter-a1,synth_cells,28996
-hn_filter-a1,timed_endpoints,34388
-hn_filter-a1,wire_length_um,652315
+hn_filter-a1,power_mw,100.515
+hn_filter-a1,setup_slack_ns,0.015561
+hn_filter-a1,synth_cells,29142
+hn_filter-a1,timed_endpoints,34340
+hn_filter-a1,wire_length_um,648940
 hn_slice-a0,bench_cycles,6033
 hn_slice-a0,bench_latency_cycles_max,13
 hn_slice-a0,bench_requests_per_kcycle,1000
