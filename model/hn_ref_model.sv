@@ -49,6 +49,7 @@ package hn_ref_model;
     ref_txn started_behind[$];
     bit must_accept = 0;
     bit must_retry = 0;
+    bit guessed = 0;
     bit freed = 0;
     bit counted_done = 0;
     bit tag_valid = 0;
@@ -454,6 +455,7 @@ package hn_ref_model;
       ref_txn t;
       ref_line l;
       logic [4:0] target = '0;
+      bit guessed = 0;
       target = f.tgt[4:0];
 
       if (f.tgt[6:5] != 0) fail($sformatf("snoop TgtID 0x%02h is not a core pair", f.tgt));
@@ -494,6 +496,15 @@ package hn_ref_model;
         foreach (l.queue[i]) begin
           if (t == null && l.queue[i].status == ST_ACTIVE && !l.queue[i].victim) t = l.queue[i];
         end
+        if (t != null && t.guessed && !t.snp_req[target] && !t.snp_opt[target]) begin
+          ref_txn other;
+          other = move_invalidation(t, null, 32'h1 << target);
+          if (other != null) t = other;
+        end
+        if (t == null) begin
+          t = next_invalidation(l, null, f.qos, f.ns, f.trace, 32'h1 << target, now);
+          guessed = t != null && next_invalidation(l, t, f.qos, f.ns, f.trace, 32'h1 << target, now) != null;
+        end
         if (t == null) begin
           foreach (l.queue[i]) begin
             if (t == null && l.queue[i].status == ST_PENDING && l.queue[i].req.opcode == OPC_READUNIQUE) t = l.queue[i];
@@ -510,6 +521,7 @@ package hn_ref_model;
 
       if (t.status == ST_PENDING) begin
         if (!start_request(t, 2, f.opcode, target, f.txn)) return;
+        t.guessed = guessed;
       end else if (t.status != ST_ACTIVE) begin
         fail($sformatf("%s to 0x%02h for %s, which is %s", opcode_name(2, f.opcode), f.tgt, t.name(), status_text(t)));
         return;
@@ -530,12 +542,14 @@ package hn_ref_model;
         fail($sformatf("ReadNoSnp line 0x%010h for unknown request 0x%02h/0x%03h", f.line, f.return_nid, f.return_txn));
         return;
       end
+      if (t.status == ST_PENDING && tag_owner(f.txn) != null) void'(move_invalidation(tag_owner(f.txn), t, 0));
       if (t.status == ST_PENDING) begin
         if (!start_request(t, 0, f.opcode, 0, f.txn)) return;
       end else if (t.status != ST_ACTIVE) begin
         fail($sformatf("ReadNoSnp for %s, which is %s", t.name(), status_text(t)));
         return;
       end else begin
+        t.guessed = 0;
         if (!t.mrd_allowed || t.mrd_seen) begin
           fail($sformatf("ReadNoSnp for %s before its snoop responses or twice (allowed %0d, seen %0d, waiting responses 0x%08h, snoops unsent 0x%08h)",
                          t.name(), t.mrd_allowed, t.mrd_seen, t.resp_wait, t.snp_req));
@@ -619,24 +633,7 @@ package hn_ref_model;
       end
       if (t.must_retry) fail($sformatf("%s was overtaken by a later request and must have been retried, but was served", t.name()));
 
-      for (int i = 0; i < position; i++) begin
-        ref_txn p;
-        p = l.queue[i];
-        if (p.status == ST_ACTIVE) begin
-          fail($sformatf("%s started while %s, accepted before it, was still in flight", t.name(), p.name()));
-        end else if (p.status == ST_PENDING) begin
-          if (p.req.opcode == OPC_EVICT && !p.victim) begin
-            if (!p.passed) begin
-              p.passed = 1;
-              if (l.presence[p.core]) l.maybe[p.core] = 1;
-            end
-            p.started_behind.push_back(t);
-          end else begin
-            if (p.credited) fail($sformatf("credited return %s was overtaken by %s", p.name(), t.name()));
-            p.retry_expected = 1;
-          end
-        end
-      end
+      pass_earlier(l, t, 0, position);
       if (now - 1 <= l.t_last_done) fail($sformatf("%s started before the last flit of its predecessor was captured", t.name()));
       if (l.last_done != null) release_entry(l.last_done);
 
@@ -745,6 +742,115 @@ package hn_ref_model;
 
       fail($sformatf("%s sent %s first; the filter shows %s", t.name(), opcode_name(channel, opcode), filter_text(l)));
       return 0;
+    endfunction
+
+    // requests of the line from position first on, ahead of one that starts
+    function void pass_earlier(ref_line l, ref_txn t, int first, int position);
+      for (int i = first; i < position; i++) begin
+        ref_txn p;
+        p = l.queue[i];
+        if (p.status == ST_ACTIVE) begin
+          fail($sformatf("%s started while %s, accepted before it, was still in flight", t.name(), p.name()));
+        end else if (p.status == ST_PENDING) begin
+          if (p.req.opcode == OPC_EVICT && !p.victim) begin
+            if (!p.passed) begin
+              p.passed = 1;
+              if (l.presence[p.core]) l.maybe[p.core] = 1;
+            end
+            p.started_behind.push_back(t);
+          end else begin
+            if (p.credited) fail($sformatf("credited return %s was overtaken by %s", p.name(), t.name()));
+            p.retry_expected = 1;
+          end
+        end
+      end
+    endfunction
+
+    // A SnpCleanInvalid names no request. It belongs to the first ReadUnique
+    // of its line that the bank accepted, and those ahead of it were refused,
+    // although their RetryAcks may still wait on the completion channel. The
+    // snoop carries its request's QoS, NS and TraceTag and never goes to the
+    // requester, so it is given to the first ReadUnique that fits, after the
+    // given one and captured before the first snoop. A ReadUnique that its bank
+    // cannot have accepted is passed over.
+    function ref_txn next_invalidation(ref_line l, ref_txn after, logic [3:0] qos, logic ns, logic trace, bit [31:0] excluded,
+                                       longint first_snoop);
+      bit seen = 0;
+      seen = (after == null);
+      foreach (l.queue[i]) begin
+        ref_txn p;
+        p = l.queue[i];
+        if (!seen) begin
+          seen = (p == after);
+          continue;
+        end
+        if (p.status != ST_PENDING || p.victim || p.req.opcode != OPC_READUNIQUE || p.must_retry || p.t_in >= first_snoop) continue;
+        if (!p.credited && p.best_room <= 0) continue;
+        if (p.req.qos != qos || p.req.ns != ns || p.req.trace != trace || excluded[p.core]) continue;
+        return p;
+      end
+      return null;
+    endfunction
+
+    // While a later ReadUnique fits the snoops as well, the choice is a guess.
+    // A RetryAck of the guessed request, a ReadNoSnp that names the later one,
+    // or a snoop that the guessed one cannot send hands the entry over to the
+    // named or next fitting request, and the guessed one has not started.
+    function ref_txn move_invalidation(ref_txn t, ref_txn named, bit [31:0] excluded);
+      ref_line l;
+      ref_txn u;
+      int from = -1;
+      int position = -1;
+      bit [31:0] others = '0;
+      if (!t.guessed || t.status != ST_ACTIVE || t.kind != K_INVAL || t.victim) return null;
+      l = lines[t.line];
+      u = next_invalidation(l, t, t.req.qos, t.req.ns, t.req.trace, t.snp_sent | excluded, t.t_first);
+      while (named != null && u != null && u != named)
+        u = next_invalidation(l, u, t.req.qos, t.req.ns, t.req.trace, t.snp_sent | excluded, t.t_first);
+      if (u == null) return null;
+
+      u.status = ST_ACTIVE;
+      u.t_first = t.t_first;
+      u.kind = K_INVAL;
+      u.compack_wait = 1;
+      u.snp_sent = t.snp_sent;
+      u.resp_wait = t.resp_wait;
+      u.resp_i = t.resp_i;
+      u.comp_wait = t.comp_wait;
+      u.early_comps = t.early_comps;
+      u.tag = t.tag;
+      u.tag_valid = 1;
+      by_tag[t.tag] = u;
+
+      t.status = ST_PENDING;
+      t.t_first = 0;
+      t.kind = K_NONE;
+      t.compack_wait = 0;
+      t.snp_req = 0;
+      t.snp_opt = 0;
+      t.snp_sent = 0;
+      t.resp_wait = 0;
+      t.resp_i = 0;
+      t.comp_wait = 0;
+      t.early_comps = 0;
+      t.mrd_allowed = 0;
+      t.tag_valid = 0;
+      t.guessed = 0;
+
+      foreach (l.queue[i]) begin
+        if (l.queue[i] == t) from = i;
+        if (l.queue[i] == u) position = i;
+        foreach (l.queue[i].started_behind[k]) if (l.queue[i].started_behind[k] == t) l.queue[i].started_behind[k] = u;
+      end
+      pass_earlier(l, u, from, position);
+
+      others = l.presence & ~(32'h1 << u.core) & ~u.snp_sent;
+      u.snp_req = others & ~l.maybe;
+      u.snp_opt = others & l.maybe;
+      u.mrd_allowed = u.snp_req == 0 && u.resp_wait == 0 && u.comp_wait == 0;
+      u.guessed = next_invalidation(l, u, u.req.qos, u.req.ns, u.req.trace, u.snp_sent, u.t_first) != null;
+      check_entry(u);
+      return u;
     endfunction
 
     function void start_victim(snp_flit_t f);
@@ -996,6 +1102,7 @@ package hn_ref_model;
       expected.pcrd = wanted;
       expected.trace = t.req.trace;
       if (f !== expected) fail($sformatf("RetryAck for %s is 0x%016h, expected 0x%016h apart from SrcID", t.name(), f, expected));
+      if (t.status == ST_ACTIVE && t.guessed) void'(move_invalidation(t, null, 0));
       if (t.status != ST_PENDING || t.passed) begin
         if (t.status == ST_PENDING && t.passed) begin
           resolve_floating(t, 0);
