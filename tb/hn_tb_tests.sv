@@ -1975,9 +1975,32 @@ module hn_tb_tests
     if (size == 0 || still < 200) env.fail($sformatf("%s: the request link did not back up (%0d requests queued)", what, size));
   endtask
 
+  // Of the ReadUniques of a line shared by core pairs 0 and 1, the first that
+  // sends ReadNoSnp without a retry is the one that invalidated them. One
+  // captured before it must have been refused with its RetryAck still held
+  // when core pair 1 was seen invalid.
+  function automatic bit refused_before_invalidation(ref tb_request uniques[$], ref bit held[$]);
+    tb_request first;
+    first = null;
+    foreach (uniques[k]) begin
+      if (uniques[k].retries == 0 && uniques[k].t_started != 0 && (first == null || uniques[k].t_started < first.t_started)) first = uniques[k];
+    end
+    if (first == null) return 0;
+    foreach (uniques[k]) begin
+      if (held[k] && uniques[k].retries != 0 && uniques[k].t_first_capture < first.t_first_capture) return 1;
+    end
+    return 0;
+  endfunction
+
   task automatic test_stalls();
+    localparam int FIRST_UNIQUE = 16;
+    localparam int UNIQUES = 8;
     tb_request holders[$];
+    tb_request uniques[$];
     logic [37:0] lines[$];
+    logic [37:0] shared;
+    bit held[$];
+    bit invalidated;
 
     // A bank is full of reads and its RetryAcks use up the stalled completion
     // channel, so a refused request waits in allocation with three more behind
@@ -1987,24 +2010,55 @@ module hn_tb_tests
     // in the rest.
     for (int bank = 0; bank < 4; bank++) begin
       holders.delete();
+      uniques.delete();
+      held.delete();
+
+      // In banks 0 and 1 eight of the requests are ReadUniques of a line that
+      // core pairs 0 and 1 share. The first of them that is accepted
+      // invalidates both holders while the RetryAcks of some refused before
+      // it are still held. In bank 0 core pair 0 keeps its snoop response
+      // until those RetryAcks have left, and in bank 1 the ReadNoSnp comes
+      // first.
+      if (bank < 2) begin
+        tb_request readers[2];
+        shared = fresh_line(bank);
+        foreach (readers[k]) readers[k] = env.issue(k, OPC_READSHARED, shared);
+        foreach (readers[k]) wait_request(readers[k], "read of a line to share", 2000);
+      end
       fill_bank(bank, 0, holders);
       env.out_limit[2] = 0;
+      env.cores[0].snoop_hold = bank == 0;
       for (int k = 0; k < 40; k++) begin
         tb_request r;
-        r = env.issue(16 + k % 16, OPC_READSHARED, fresh_line(bank));
+        if (bank < 2 && k >= FIRST_UNIQUE && k < FIRST_UNIQUE + UNIQUES) begin
+          r = env.issue(16 + k % 16, OPC_READUNIQUE, shared);
+          uniques.push_back(r);
+        end else begin
+          r = env.issue(16 + k % 16, OPC_READSHARED, fresh_line(bank));
+        end
         r.qos = k % 2 ? 4'hF : 4'h0;
         r.ns = k % 2;
         r.mem_attr = k % 2 ? 4'hF : 4'h0;
         r.trace = k % 2;
       end
       wait_backed_up("requests behind a refused one");
+      invalidated = bank < 2 && env.cores[1].line_state(shared) == CS_SC;
       for (int k = 0; k < 4; k++) env.release_holder(holders[k]);
       cycles(400);
+      invalidated = invalidated && env.cores[1].line_state(shared) == CS_I;
+      foreach (uniques[k]) held.push_back(uniques[k].phase == RQ_SENT);
       // the waiting grants then meet entries that free and new requests
       env.out_limit[2] = LINK_CREDIT_MAX;
+      if (env.cores[0].snoop_hold) begin
+        cycles(50);
+        env.cores[0].snoop_hold = 0;
+        env.release_snoops(0);
+      end
       for (int k = 4; k < holders.size(); k++) env.release_holder(holders[k]);
       for (int k = 0; k < 8; k++) void'(env.issue(16 + k, OPC_READSHARED, fresh_line(bank)));
       wait_idle("requests behind a stalled completion channel", 40000);
+      if (bank < 2 && !(invalidated && refused_before_invalidation(uniques, held)))
+        env.fail($sformatf("bank %0d: no ReadUnique was refused, its RetryAck held, while a later one invalidated the holders", bank));
       drain("requests behind a stalled completion channel");
     end
 
