@@ -117,6 +117,16 @@ allowed order:
   of them. A ReadUnique that invalidates holders, or an eviction, that has
   not yet snooped that core pair must still snoop it, and an eviction that
   seemed finished is held open until the snoop appears.
+* The RetryAck of a ReadUnique may also appear after a later ReadUnique of its
+  line has started, when an entry freed between their captures. A
+  SnpCleanInvalid names no request, so the model gives it to the first
+  ReadUnique of the line that has not started, was captured before the snoop,
+  may have found room in its bank, carries the snoop's QoS, NS and TraceTag,
+  and comes from another core pair than the snooped one. While a later
+  ReadUnique fits as well, the choice stays open. A RetryAck of the chosen
+  request, a ReadNoSnp that names the later one, or a snoop that the chosen
+  one cannot send moves the transaction to the next that fits, which must then
+  meet every check of a request that started with that snoop.
 
 Retries are judged from what the ports show. A RetryAck is accepted only if
 the bank may have been full: its entries in use, counting every request that
@@ -225,8 +235,10 @@ Plusargs                         Checks
                                  write-one-to-clear, responses that no entry expects, new node IDs in every flit,
                                  a credit beyond 15 lost.
 ``+test=stalls``                 The completion channel stalled with each bank full in turn: requests held in the
-                                 bank's input buffer behind a refused one and then accepted, and every request
-                                 entry holding an Evict, or in bank 0 a WriteBackFull, whose completion waits.
+                                 bank's input buffer behind a refused one and then accepted, among them in banks
+                                 0 and 1 a ReadUnique that invalidates the holders of its line while earlier
+                                 ReadUniques of the line wait for their RetryAcks, and every request entry
+                                 holding an Evict, or in bank 0 a WriteBackFull, whose completion waits.
 ``+test=stress +seeds=1,2,18``   Random traffic on three crowded sets and 20 other lines, with random latencies,
                                  outbound credit stalls, and dirty data that may reach memory before its
                                  response, for each seed in turn. Each seed after the first starts from a main
@@ -258,7 +270,11 @@ The model now counts a bank's finished transactions as they finish, the bench
 keeps the copies of each line as counts for its single-owner check, and the
 register master starts an access on the ``mgmt_clk`` edge at which the
 previous one ended. No check and no case was dropped, and the ``retry`` run
-gained the case of refused Evicts (about 700 cycles).
+gained the case of refused Evicts (about 700 cycles). The ``stalls`` run has
+since gained the case of ReadUniques refused ahead of an accepted one of their
+line, which adds about 500 cycles on either stepping (8,489 to 8,985 on A0 and
+8,706 to 9,174 on A1 in a plain simulator run, whose counts run slightly above
+the table's).
 
 The table gives each run's cycles and processor seconds in ``signoff run
 signoff/hn_bank.toml --only bench`` at commit f222128 and at commit f892497.
@@ -364,6 +380,11 @@ waits for a grant of each class; then every core pair waits in
 both classes of every bank
 Each bank's input buffer full behind a request whose RetryAck       stalls      DR-7
 waits for the completion channel, then accepted as entries free
+ReadUniques of a line shared by two core pairs sent to a full bank  stalls
+while the completion channel is stalled: one accepted as entries
+free invalidates both holders while the RetryAcks of earlier ones
+are held, and in bank 0 one holder keeps its snoop response until
+the RetryAcks have left
 Every request entry of every bank holding an Evict, and of bank 0   stalls
 a WriteBackFull, whose completion waits for the completion channel
 A response that it does not expect to each active request entry of  registers
