@@ -55,7 +55,9 @@ route failed (*Filter west edge gap and the filter's first whole sign-off*).
 .. image:: images/hn_filter_routed.png
    :alt: routed filter, with its row of sixteen macros along the north edge
 
-The routed bank and filter of 7ad44f6, as drawn from their final databases.
+The routed bank and filter of d6a7be1, the ECO-ready A0 layouts, as drawn
+from their final databases by ``make hn_bank-routed-image`` and ``make
+hn_filter-routed-image``.
 
 Top
 ---
