@@ -73,7 +73,7 @@ hn_filter-a1,setup_slack_ns,0.015561
 hn_filter-a1,synth_cells,29142
 hn_filter-a1,timed_endpoints,34340
 hn_filter-a1,wire_length_um,648940
-hn_slice-a0,bench_cycles,6033
+hn_slice-a0,bench_cycles,5988
 hn_slice-a0,bench_latency_cycles_max,13
 hn_slice-a0,bench_requests_per_kcycle,1000
 hn_slice-a0,bench_stride_16_requests_per_kcycle,1000
@@ -85,19 +85,19 @@ hn_slice-a0,bench_util_req_out_pct,49.8
 hn_slice-a0,bench_util_rsp_in_pct,72
 hn_slice-a0,bench_util_rsp_out_pct,49.5
 hn_slice-a0,bench_util_snp_out_pct,1.2
-hn_slice-a0,cell_area_um2,4788.2
+hn_slice-a0,cell_area_um2,4898.85
 hn_slice-a0,core_area_um2,135230
 hn_slice-a0,die_area_um2,137369
 hn_slice-a0,excepted_endpoints,392
 hn_slice-a0,exceptions,16
-hn_slice-a0,hold_slack_ns,0.007664
+hn_slice-a0,hold_slack_ns,0.005208
 hn_slice-a0,max_delays_ns,11.111
 hn_slice-a0,period_ns,1.111
-hn_slice-a0,power_mw,4.57111
-hn_slice-a0,setup_slack_ns,0.054329
+hn_slice-a0,power_mw,4.75296
+hn_slice-a0,setup_slack_ns,0.02102
 hn_slice-a0,synth_cells,14126
 hn_slice-a0,timed_endpoints,30940
-hn_slice-a0,wire_length_um,592026
+hn_slice-a0,wire_length_um,596269
 hn_slice-a1,bench_cycles,6051
 hn_slice-a1,bench_latency_cycles_max,13
 hn_slice-a1,bench_requests_per_kcycle,1000
