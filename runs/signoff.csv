@@ -1,5 +1,5 @@
 name,figure,value
-hn_bank-a0,bench_cycles,6033
+hn_bank-a0,bench_cycles,5988
 hn_bank-a0,bench_latency_cycles_max,13
 hn_bank-a0,bench_requests_per_kcycle,1000
 hn_bank-a0,bench_stride_16_requests_per_kcycle,1000
@@ -18,7 +18,7 @@ hn_bank-a0,excepted_endpoints,0
 hn_bank-a0,exceptions,2
 hn_bank-a0,hold_slack_ns,0.005027
 hn_bank-a0,period_ns,1.111
-hn_bank-a0,power_mw,9.88218
+hn_bank-a0,power_mw,9.89609
 hn_bank-a0,setup_slack_ns,0.024666
 hn_bank-a0,synth_cells,21943
 hn_bank-a0,timed_endpoints,23904
