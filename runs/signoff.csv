@@ -98,7 +98,7 @@ hn_slice-a0,setup_slack_ns,0.02102
 hn_slice-a0,synth_cells,14126
 hn_slice-a0,timed_endpoints,30940
 hn_slice-a0,wire_length_um,596269
-hn_slice-a1,bench_cycles,6051
+hn_slice-a1,bench_cycles,6006
 hn_slice-a1,bench_latency_cycles_max,13
 hn_slice-a1,bench_requests_per_kcycle,1000
 hn_slice-a1,bench_stride_16_requests_per_kcycle,1000
@@ -110,16 +110,16 @@ hn_slice-a1,bench_util_req_out_pct,49.9
 hn_slice-a1,bench_util_rsp_in_pct,71.2
 hn_slice-a1,bench_util_rsp_out_pct,49.7
 hn_slice-a1,bench_util_snp_out_pct,0.8
-hn_slice-a1,cell_area_um2,4788.2
+hn_slice-a1,cell_area_um2,4898.85
 hn_slice-a1,core_area_um2,135230
 hn_slice-a1,die_area_um2,137369
 hn_slice-a1,excepted_endpoints,392
 hn_slice-a1,exceptions,16
-hn_slice-a1,hold_slack_ns,0.007664
+hn_slice-a1,hold_slack_ns,0.005288
 hn_slice-a1,max_delays_ns,11.111
 hn_slice-a1,period_ns,1.111
-hn_slice-a1,power_mw,4.59072
-hn_slice-a1,setup_slack_ns,0.054329
+hn_slice-a1,power_mw,4.77198
+hn_slice-a1,setup_slack_ns,0.020599
 hn_slice-a1,synth_cells,14126
 hn_slice-a1,timed_endpoints,30940
-hn_slice-a1,wire_length_um,592026
+hn_slice-a1,wire_length_um,596269
