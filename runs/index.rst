@@ -473,3 +473,53 @@ variants in the build folder and changed no committed setting.
      - n/a
      - 0
      - 4,572 (46%)
+   * - :doc:`eco_ready_signoff`
+     - hn_filter
+     - c9a9ba3
+     - GDS, whole sign-off, A0 (PASS)
+     - +13.4 / +6.0
+     - 0
+     - +3.6
+     - 23
+     - 0
+     - 29,028 (54%)
+   * - :doc:`eco_ready_signoff`
+     - hn_filter
+     - A1 on c9a9ba3
+     - A1 GDS, whole sign-off (PASS)
+     - +15.6 / +5.7
+     - 0
+     - +4.1
+     - n/a
+     - 0
+     - 29,028 (54%)
+   * - :doc:`eco_ready_signoff`
+     - hn_slice
+     - d6a7be1
+     - GDS, whole sign-off, A0 (PASS)
+     - +21.0 / +1.0
+     - 0
+     - +5.2
+     - 525
+     - 0
+     - 102,182 (76%)
+   * - :doc:`eco_ready_signoff`
+     - hn_bank
+     - 3633253
+     - GDS, whole sign-off, A0 (PASS)
+     - +24.7 / +28.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,572 (46%)
+   * - :doc:`eco_ready_signoff`
+     - hn_slice
+     - A1 on d6a7be1
+     - A1 GDS, whole sign-off (PASS)
+     - +20.6
+     - 0
+     - +5.3
+     - n/a
+     - 0
+     - 102,182 (76%)
