@@ -309,9 +309,11 @@ In the whole sign-offs of the ECO-ready layouts (*Sign-off of the ECO-ready
 layouts*), with the model and bench of d6a7be1, sign-off counted 40.9 s for
 the bank's A0 bench, the only run on the machine then, and 43.2 s for the
 top's A0 bench, which shared the machine with a run of continuous
-integration. The filter's own bench took 2.5 s (A0) and 2.9 s (A1). The
-target of 40 s for each level's bench is therefore missed at the bank and the
-top, by 0.9 s at best, after the three changes above. It stays open.
+integration. With the A1 sources the bench took 42.5 s at the bank and
+44.2 s at the top, which shared the machine with each other. The filter's
+own bench took 2.5 s (A0) and 2.9 s (A1). The target of 40 s for each
+level's bench is therefore missed at the bank and the top, by 0.9 s at best,
+after the three changes above. It stays open.
 
 Directed cases
 --------------
