@@ -391,7 +391,7 @@ SIGNOFF_RECORD ?= --record
 signoff:
 	status=0; \
 	for target in hn_bank-signoff hn_filter-signoff hn_slice-signoff own-checks own-sims \
-	  hn_bank-a1-signoff hn_filter-a1-signoff hn_slice-a1-signoff xor; do \
+	  hn_bank-a1-signoff hn_filter-a1-signoff hn_slice-a1-signoff own-checks-a1 xor; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
@@ -404,7 +404,7 @@ signoff:
 release:
 	status=0; \
 	for target in hn_bank-signoff hn_filter-signoff hn_slice-signoff \
-	  hn_bank-a1-signoff hn_filter-a1-signoff hn_slice-a1-signoff own-checks own-sims xor; do \
+	  hn_bank-a1-signoff hn_filter-a1-signoff hn_slice-a1-signoff own-checks own-checks-a1 own-sims xor; do \
 	  $(MAKE) $$target SIGNOFF_RECORD=--release || status=1; \
 	done; \
 	exit $$status

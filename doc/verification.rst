@@ -968,6 +968,12 @@ Key               Levels               Rule
 A layout check is keyed by its level (``spares.hn_bank``) and run alone by
 ``make check-spares-hn_bank``, the others by ``make check-KEY``.
 
+``make own-checks-a1`` runs ``flat_timing``, ``clock_levels`` and ``ir_split``
+again for A1, into ``build/checks-a1``. The flat timing then reads the A1
+partitions' netlists and parasitics, and the drop split the whole A1 runs of
+the three levels. The layout checks are not run again, since A1 adds and
+moves no instance.
+
 Flat timing reads the final netlist of every level, the top's parasitics and
 each partition's under its instance, with the macros by their Liberty and
 the top's constraints of the functional mode on propagated clocks. Setup and

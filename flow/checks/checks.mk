@@ -119,3 +119,15 @@ $(eval $(call odb_fault,spares,hn_bank,cells over 20 um from a spare flop))
 fault-ir_split:
 	python3 flow/checks/final_faults.py drop $(OWN_SIGNOFF_TOP) $(CHECKS)/faults/ir_top VDD 3
 	$(call own_fault,ir_split,python3 flow/checks/final_ir_split.py $(CHECKS)/faults/ir_top $(OWN_SIGNOFF_PARTITIONS),ir_split fail: VDD drop)
+
+# A1: the flat timing on the A1 partitions' netlists and parasitics, and the
+# drop split from the whole A1 runs. The top's own layout is A0's, so its
+# layout checks above hold for both steppings.
+OWN_A1_CHECKS := flat_timing clock_levels ir_split
+
+.PHONY: own-checks-a1
+own-checks-a1:
+	@$(MAKE) --no-print-directory own-checks CHECKS=$(BUILD)/checks-a1 OWN_CHECKS="$(OWN_A1_CHECKS)" \
+	  OWN_NETLISTS="$(hn_bank_A1_RESULTS)/6_final.v $(hn_filter_A1_RESULTS)/6_final.v $(OWN_TOP_NETLIST)" \
+	  OWN_PARTITION_SPEFS="$(foreach bank,0 1 2 3,u_bank$(bank) $(hn_bank_A1_RESULTS)/6_final.spef) u_filter $(hn_filter_A1_RESULTS)/6_final.spef" \
+	  OWN_SIGNOFF_TOP=$(BUILD)/signoff/hn_slice-a1 OWN_SIGNOFF_PARTITIONS="$(BUILD)/signoff/hn_bank-a1 $(BUILD)/signoff/hn_filter-a1"
