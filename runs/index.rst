@@ -523,3 +523,63 @@ variants in the build folder and changed no committed setting.
      - n/a
      - 0
      - 102,182 (76%)
+   * - :doc:`release_1_0_second`
+     - hn_bank
+     - 1e3c8fb
+     - release sign-off, A0 (PASS)
+     - +24.7 / +28.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 4,572 (46%)
+   * - :doc:`release_1_0_second`
+     - hn_filter
+     - 1e3c8fb
+     - release sign-off, A0 (PASS)
+     - +13.4 / +6.0
+     - 0
+     - +3.6
+     - 23
+     - 0
+     - 29,028 (54%)
+   * - :doc:`release_1_0_second`
+     - hn_slice
+     - 1e3c8fb
+     - release sign-off, A0 (PASS)
+     - +21.0 / +1.0
+     - 0
+     - +5.2
+     - 525
+     - 0
+     - 102,182 (76%)
+   * - :doc:`release_1_0_second`
+     - hn_bank
+     - A1 on 1e3c8fb
+     - release sign-off, A1 (PASS)
+     - +26.1
+     - 0
+     - +5.0
+     - n/a
+     - 0
+     - 4,572 (46%)
+   * - :doc:`release_1_0_second`
+     - hn_filter
+     - A1 on 1e3c8fb
+     - release sign-off, A1 (PASS)
+     - +15.6
+     - 0
+     - +4.1
+     - n/a
+     - 0
+     - 29,028 (54%)
+   * - :doc:`release_1_0_second`
+     - hn_slice
+     - A1 on 1e3c8fb
+     - release sign-off, A1 (PASS)
+     - +20.6
+     - 0
+     - +5.3
+     - n/a
+     - 0
+     - 102,182 (76%)
