@@ -243,10 +243,10 @@ the top). Without an A1 database each stops and names the missing file.
 Known limits
 ------------
 
-* Both steppings are signed off at every level on the ECO-ready layouts
-  (*Verbena-HN slice*, *Sign-off*), but no release has been run on them. At
-  SS the partitions' views carry a minimum period of 1,080.3 ps (the bank)
-  in both steppings, against the period of 1,111 ps.
+* Both steppings are signed off at every level on the ECO-ready layouts in
+  release 1.0 (*Verbena-HN slice*, *Sign-off*). At SS the partitions' views
+  carry a minimum period of 1,080.3 ps (the bank) in both steppings, against
+  the period of 1,111 ps.
 * The top's drc check ran on the 283 windows of the die's 1,411 that it
   draws, and leaves out 17 rules that stock blocks break too. Its levels
   check does not apply, and the slice is timed across the partitions by the
