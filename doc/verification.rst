@@ -313,10 +313,11 @@ integration. With the A1 sources the bench took 42.5 s at the bank and
 44.2 s at the top, which shared the machine with each other.
 
 In release 1.0 at 1e3c8fb (*Release 1.0, second run*), each run alone on
-the machine, the same benches took 43.6 s at the bank's A0, 38.2 s at its A1,
-39.2 s at the top's A0 and 41.8 s at its A1. The filter's own bench
-took 2.6 s (A0) and 2.9 s (A1). The spread between runs of one bench is that
-of sign-off's own checks, which run beside the bench. The target of 40 s for
+the machine but for a one-minute flat timing run beside the bank's A0, the
+same benches took 43.6 s at the bank's A0, 38.2 s at its A1, 39.2 s at the
+top's A0 and 41.8 s at its A1. The filter's own bench took 2.6 s (A0) and
+2.9 s (A1). Sign-off runs its other checks beside the bench, and the times
+vary with their load. The target of 40 s for
 each level's bench is therefore missed at the bank's A0 and the top's A1, by
 3.6 s and 1.8 s in the release, after the three changes above. It stays
 open.
