@@ -411,6 +411,11 @@ package hn_ref_model;
             error_unexpected = 1;
             return;
           end
+          // no snoop allows a unique state, and only SnpNotSharedDirtyFwd a shared one
+          if (f.resp[1] || (f.resp[0] && !(t.kind == K_FWD && t.req.opcode == OPC_READSHARED))) begin
+            error_unexpected = 1;
+            return;
+          end
           t.resp_wait[core] = 0;
           if (f.resp[RESP_PASSDIRTY_BIT]) begin
             if (t.early_comps > 0) t.early_comps--;

@@ -163,6 +163,7 @@ module hn_bank_entry
 
   // responses
   logic active;
+  logic state_allowed;
   logic snoop_response;
   logic expect_snoop;
   logic expect_compack;
@@ -172,7 +173,10 @@ module hn_bank_entry
   logic take_comp;
 
   assign active = valid && phase == PH_ACTIVE;
-  assign snoop_response = rsp_opcode == RSP_SNPRESP || (forward && rsp_opcode == RSP_SNPRESPFWDED);
+  // The state must be one that the entry's snoop allows: no unique state for
+  // any of them, and a shared one only for SnpNotSharedDirtyFwd.
+  assign state_allowed = !rsp_resp[1] && (!rsp_resp[0] || (forward && entry_class == CLASS_READSHARED));
+  assign snoop_response = state_allowed && (rsp_opcode == RSP_SNPRESP || (forward && rsp_opcode == RSP_SNPRESPFWDED));
   assign expect_snoop = snoop_response && snoop_count != '0;
   assign expect_compack = rsp_opcode == RSP_COMPACK && compack_wait;
   // The memory side's Comp for passed dirty data may overtake the snoop

@@ -1894,6 +1894,7 @@ module hn_tb_tests
     u_regs.write(A_ERROR, 32'h0000_000F);
     u_regs.read_check(A_ERROR);
     if (env.rsp_credits != RSP_IN_CREDITS) env.fail($sformatf("credit of a stray response not returned (%0d held)", env.rsp_credits));
+    wrong_snoop_states();
     stray_to_active();
 
     // a credit beyond 15 is lost: the memory-read channel gets three more, then no more
@@ -1952,6 +1953,85 @@ module hn_tb_tests
     foreach (holders[k]) env.release_holder(holders[k]);
     wait_idle("reads that were sent stray responses");
     u_regs.read_check(A_ERROR);
+  endtask
+
+  // Four snoops are answered first with states that they do not allow, while
+  // their holders keep their own answers: SnpCleanInvalid for a ReadUnique,
+  // SnpNotSharedDirtyFwd, SnpUniqueFwd, and SnpCleanInvalid for an eviction.
+  // Each wrong answer is dropped and sets ERROR.UNEXPECTED, and no ReadNoSnp
+  // leaves before the holders answer. Their own answers must then be taken
+  // without a flag.
+  task automatic wrong_snoop_states();
+    logic [37:0] shared_line;
+    logic [37:0] unique_line;
+    logic [37:0] forward_line;
+    logic [37:0] set_lines[$];
+    int holders[4];
+    longint reads_before;
+
+    shared_line = fresh_line();
+    unique_line = fresh_line();
+    forward_line = fresh_line();
+    void'(env.issue(1, OPC_READSHARED, shared_line));
+    void'(env.issue(3, OPC_READUNIQUE, unique_line, 1));
+    void'(env.issue(5, OPC_READUNIQUE, forward_line));
+    for (int index = 1; index <= 8; index++) begin
+      set_lines.push_back(set_line(2, 77, index, index % 4));
+      void'(env.issue(7, OPC_READSHARED, set_lines[index - 1]));
+    end
+    wait_idle("lines for the snoops with wrong states");
+
+    // snoops held at their holders
+    holders = '{1, 3, 5, 7};
+    foreach (holders[k]) env.cores[holders[k]].snoop_hold = 1;
+    void'(env.issue(2, OPC_READUNIQUE, shared_line));
+    void'(env.issue(4, OPC_READSHARED, unique_line));
+    void'(env.issue(6, OPC_READUNIQUE, forward_line));
+    void'(env.issue(8, OPC_READSHARED, set_line(2, 77, 9, 0)));
+    foreach (holders[k]) begin
+      for (int waited = 0; env.cores[holders[k]].held_snoop_responses.size() == 0; waited++) begin
+        if (waited > 2000) begin
+          env.fail($sformatf("core pair %0d was not snooped", holders[k]));
+          finish_run();
+        end
+        @(posedge clk);
+      end
+    end
+    reads_before = env.flits[CH_REQ_OUT];
+
+    wrong_answer(1, "SnpCleanInvalid", RSP_SNPRESP, RESP_UC);
+    wrong_answer(1, "SnpCleanInvalid", RSP_SNPRESP, RESP_SC);
+    wrong_answer(3, "SnpNotSharedDirtyFwd", RSP_SNPRESPFWDED, RESP_UC);
+    wrong_answer(3, "SnpNotSharedDirtyFwd", RSP_SNPRESP, RESP_UD_PD);
+    wrong_answer(5, "SnpUniqueFwd", RSP_SNPRESP, RESP_SC_PD);
+    wrong_answer(5, "SnpUniqueFwd", RSP_SNPRESPFWDED, RESP_UC);
+    wrong_answer(7, "eviction's SnpCleanInvalid", RSP_SNPRESP, RESP_SC);
+    wrong_answer(7, "eviction's SnpCleanInvalid", RSP_SNPRESP, RESP_UC);
+
+    if (env.flits[CH_REQ_OUT] != reads_before)
+      env.fail($sformatf("%0d ReadNoSnp left before the holders answered their snoops", env.flits[CH_REQ_OUT] - reads_before));
+    foreach (holders[k]) begin
+      env.cores[holders[k]].snoop_hold = 0;
+      env.release_snoops(holders[k]);
+    end
+    wait_idle("reads after the holders' own answers");
+    u_regs.read_check(A_ERROR);
+    drain("snoops with wrong states");
+  endtask
+
+  // the held snoop response's tag with a wrong state, seen in ERROR on its own
+  task automatic wrong_answer(int holder, string snoop, logic [4:0] opcode, logic [2:0] state);
+    logic [11:0] tag;
+    logic [31:0] error;
+    tag = env.cores[holder].held_snoop_responses[0].flit.txn;
+    env.raw_response = env.response_flit(opcode, 7'(holder), tag, state, opcode == RSP_SNPRESPFWDED ? RESP_SC : 3'b000);
+    env.raw_response_valid = 1;
+    cycles(12);
+    u_regs.read_value(A_ERROR, error);
+    if (error !== 32'h0000_0004)
+      env.fail($sformatf("%s with Resp 0b%03b to the %s at core pair %0d left ERROR 0x%08h, expected UNEXPECTED alone",
+                         opcode_name(1, opcode), state, snoop, holder, error));
+    u_regs.write(A_ERROR, 32'h0000_0004);
   endtask
 
   // completion channel stalls
