@@ -57,3 +57,31 @@ define run_keep_unchanged
 	cp -r $(4)/stages $(6)/stages
 	cp $(8)/net/$(1).v $(6)/$(1).v
 endef
+
+# proof that the netlist $(2) of level $(1) equals the sources $(3), in the
+# real folder $(4), with macro Liberty $(5) and the synthesis hints in $(6)
+define run_netlist_proof
+	rm -rf $(4) && mkdir -p $(4)/ref $(4)/net
+	$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(5),--lib $(lib)) --findings $(4)/ref/findings.txt \
+	  -o $(4)/ref/ref.v $(3) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
+	cp $(2) $(4)/net/$(1).v
+	cp -r $(6) $(4)/ref/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['net/$(1).v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(5),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['ref/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1500"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(4)/job.yaml
+	cd $(4) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $(4)/run.log
+endef
