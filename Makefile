@@ -55,8 +55,42 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.hash
 $(1)-synth: $(BUILD)/$(1)/synth/$(1).v
 synth: $(1)-synth
 endef
-$(foreach level,hn_bank hn_filter hn_slice,$(eval $(call synth_level,$(level))))
+$(foreach level,hn_filter hn_slice,$(eval $(call synth_level,$(level))))
 $(BUILD)/hn_slice/synth/hn_slice.v: SYNTH_DONT_USE = $(TOP_DONT_USE)
+
+# The bank's netlist is that of release 1.0 (commit 1e3c8fb) with the snoop
+# response state check added by eco/bank_snoop_state.py, because the spare
+# clusters and the A1 patch find their points by that netlist's names. Release
+# 1.0's sources are the present ones with eco/bank_frozen_sources.patch
+# applied, and the changed netlist is proved equal to the present sources
+# before it takes its place.
+BANK_FROZEN := $(BUILD)/hn_bank/frozen
+$(BANK_FROZEN)/rtl.hash: $(sort $(wildcard rtl/*.sv)) eco/bank_frozen_sources.patch
+$(BANK_FROZEN)/rtl.sums: $(BANK_FROZEN)/rtl.hash
+	rm -rf $(BANK_FROZEN)/rtl && mkdir -p $(BANK_FROZEN)
+	cp -r rtl $(BANK_FROZEN)/rtl
+	patch -d $(BANK_FROZEN) -p1 --batch --forward --no-backup-if-mismatch --quiet < eco/bank_frozen_sources.patch
+	cd $(BANK_FROZEN) && sha256sum rtl/*.sv > rtl.sums
+bank_frozen_sources = $(patsubst rtl/%,$(BANK_FROZEN)/rtl/%,$(hn_bank_SOURCES))
+
+$(BANK_FROZEN)/synth.hash: $(BANK_FROZEN)/rtl.sums designs/hn_bank.json constraints/hn_bank/func.sdc tools/synth.tcl tools/synthesis.mk
+$(BANK_FROZEN)/synth.hash: private HASH_WORDS = $(SLOW_LIBS) $(hn_bank_MACRO_LIBS) $(SYNTH_DONT_USE)
+$(BANK_FROZEN)/synth/hn_bank.v: $(BANK_FROZEN)/synth.hash
+	rm -rf $(BANK_FROZEN)/synth && mkdir -p $(BANK_FROZEN)/synth
+	$(call run_synthesis,hn_bank,$(BANK_FROZEN)/synth,$(bank_frozen_sources),,$(hn_bank_MACRO_LIBS))
+
+$(BUILD)/hn_bank/synth.hash: $(BANK_FROZEN)/synth/hn_bank.v $(hn_bank_SOURCES) eco/bank_snoop_state.py tools/synthesis.mk
+$(BUILD)/hn_bank/synth.hash: private HASH_WORDS = $(SLOW_LIBS) $(hn_bank_MACRO_LIBS)
+$(BUILD)/hn_bank/synth/hn_bank.v: $(BUILD)/hn_bank/synth.hash
+	rm -rf $(BUILD)/hn_bank/synth && mkdir -p $(BUILD)/hn_bank/synth
+	python3 eco/bank_snoop_state.py --liberty $(SLOW_LIBS) $(hn_bank_MACRO_LIBS) --report $(BUILD)/hn_bank/synth/snoop_state.txt \
+	  $(BANK_FROZEN)/synth/hn_bank.v $(BUILD)/hn_bank/synth/changed.v
+	$(call run_netlist_proof,hn_bank,$(BUILD)/hn_bank/synth/changed.v,$(hn_bank_SOURCES),$(REAL_BUILD)/hn_bank/synth/proof,$(hn_bank_MACRO_LIBS),$(BANK_FROZEN)/synth/stages)
+	cp -r $(BANK_FROZEN)/synth/stages $(BANK_FROZEN)/synth/registers.tsv $(BANK_FROZEN)/synth/choices.txt $(BUILD)/hn_bank/synth/
+	mv $(BUILD)/hn_bank/synth/changed.v $(BUILD)/hn_bank/synth/hn_bank.v
+.PHONY: hn_bank-synth
+hn_bank-synth: $(BUILD)/hn_bank/synth/hn_bank.v
+synth: hn_bank-synth
 
 # partition layout through detailed placement with ORFS. Each stage keeps its
 # database, and a DEF for the open tools.

@@ -71,22 +71,29 @@ proc eco_leaves {net parity} {
   return $leaves
 }
 
-# parity of a net of a tree, -1 if the tree does not hold it
-proc eco_parity {net target parity} {
-  if {$net eq $target} {
-    return $parity
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
-      set found [eco_parity [[$inst findITerm Y] getNet] $target [expr {[string match INV* $master] ? !$parity : $parity}]]
-      if {$found >= 0} {
-        return $found
+# Placement's repair may turn a tree's polarity at any of its buffers and
+# move loads between the polarities, so the complement of a net is found as
+# the first net of odd parity below it.
+proc eco_complement {net} {
+  set level [list [list $net 0]]
+  while {[llength $level]} {
+    set next {}
+    foreach item $level {
+      lassign $item below parity
+      if {$parity == 1} {
+        return $below
+      }
+      foreach iterm [$below getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+          lappend next [list [[$inst findITerm Y] getNet] [expr {[string match INV* $master] ? !$parity : $parity}]]
+        }
       }
     }
+    set level $next
   }
-  return -1
+  error "eco points: the tree of [$net getName] holds no complement"
 }
 
 # a buffer or inverter of a tree that drives nothing any more goes, and so
@@ -117,10 +124,7 @@ proc eco_prune {block net} {
 # its accept for entries 0 to 29. A leaf that reaches other logic within
 # eight levels keeps the full accept.
 set accept_n [eco_net $block _05881_]
-set accept [eco_net $block _05882_]
-if {[eco_parity $accept_n $accept 0] != 1} {
-  error "eco points: [$accept getName] is not the complement of [$accept_n getName] in its tree"
-}
+set accept [eco_complement $accept_n]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
 set moves [dict create 0 {} 1 {}]
 foreach leaf [eco_leaves $accept_n 0] {
