@@ -32,5 +32,5 @@ set_output_delay {*}$outside -max $port_delay [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # scan enable
-# held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# left free, not held at 1, so that its paths to every scan flip-flop and
+# clock gate are timed against the 4 ns above

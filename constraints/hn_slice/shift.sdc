@@ -43,8 +43,12 @@ set_output_delay {*}$management -max 5000 $management_outputs
 set_output_delay {*}$management -min 0 $management_outputs
 
 # scan enable
-# held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# left free, not held at 1, so that its paths to the top's scan flip-flops
+# and clock gates, and through the partitions' models to theirs, are timed
+# against the 5 ns above. It also enables chain 32, which the same tester
+# shifts on mgmt_clk: those paths keep the 5 ns in place of the crossing
+# bound below, and like every crossing have no hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks mgmt_clk]
 
 # the resets are asynchronous at the pins and released through two-stage
 # synchronizers: each path from a reset pin is held to one clk period of
