@@ -195,35 +195,27 @@ feed it anywhere, and its M5 straps cross each macro's M4 supply stripes. The
 bank's payload macro draws more than the one or two core straps that cross it
 can carry, so it has M5 stripes of its own, 0.216 um wide every 1.08 um,
 joined to the M6 straps. Without them sign-off read 1.19% of drop at the
-macro, and with them 0.255% (*Bank payload macro straps and the bank's whole
-sign-off*).
+macro (*Bank payload macro straps and the bank's whole sign-off*).
 
 The top's rows lie in 12 um channels up to 160 um long, along which their thin
-rails would drop far. They have M1 rails alone, and an M3 strap crosses every
-channel and region every 10.8 um and joins all of them. A VDD and a VSS strap
-on M6 run along the middle of each horizontal channel and at two heights
-between, which exist only in the regions and vertical channels, and M7 straps
-every 10.8 um feed them from M8 and M9. The M6 straps stop short of the filter
-at the heights of its lane pins, which stand on every M4 and M6 track of two
-bands of its west edge. No stack of vias runs from the rails to M7, so the
-channels keep their tracks on M2 to M5. Over the partitions, M7 straps every
-10.8 um drop onto their M6 straps. M8 (12.5 um pitch) and M9 carry the power
-from the bumps. Bumps stand in columns on a 25 um pitch, VDD and VSS
+rails would drop far. They have M1 rails alone, and a VDD and a VSS strap on
+M3 cross every channel and region every 5.4 um and join all of them. A VDD and
+a VSS strap on M6 run along the middle of each horizontal channel and at two
+heights between, which exist only in the regions and vertical channels, and M7
+straps every 10.8 um feed them from M8 and M9. The M6 straps stop short of the
+filter at the heights of its lane pins, which stand on every M4 and M6 track
+of two bands of its west edge. No stack of vias runs from the rails to M7, so
+the channels keep their tracks on M2 to M5. Over the partitions, M7 straps
+every 10.8 um drop onto their M6 straps. M8 (12.5 um pitch) and M9 carry the
+power from the bumps. Bumps stand in columns on a 25 um pitch, VDD and VSS
 alternating, each over an M9 strap, and each is given to sign-off as four
 points along its strap under the 16 um pad. The floorplan writes the bump
 list, and the sources of sign-off's drop check are generated from it, so that
 they follow the outline when a partition changes size.
 
 The static IR-drop limit of 3% per rail is shared: 2.5% for the top's grid and
-0.5% for each partition's grid.
-
-==============  ================  ==============  =========================
-Level           Drop, VDD / VSS   Limit           Run
-==============  ================  ==============  =========================
-``hn_bank``     0.255% / 0.251%   0.5%            whole sign-off, 7ad44f6
-``hn_filter``   0.459% / 0.377%   0.5%            whole sign-off, 7ad44f6
-``hn_slice``    3.69% / 3.30%     2.5%            whole sign-off, ce82b4d
-==============  ================  ==============  =========================
+0.5% for each partition's grid. The drop that sign-off measures at each level
+is given in *Verbena-HN slice*, *Sign-off*.
 
 Sign-off takes 3 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeregfile_64x64``. The filter's macro band draws about 1.6 W/mm2, which

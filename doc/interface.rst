@@ -150,8 +150,8 @@ Bits       Field         Value
 
 A slice tag names the entry that sent a flit: ``{3'b000, bank[1:0],
 evict, entry[5:0]}``, where ``evict`` is 1 for one of a bank's two eviction
-entries. Every response to the slice carries the slice tag of the flit that it
-answers in its ``TxnID``.
+entries, which carry entry 0 and 1. Every response to the slice carries the
+slice tag of the flit that it answers in its ``TxnID``.
 
 Opcodes
 -------
@@ -180,7 +180,15 @@ RSP out  0x07    PCrdGrant             credit for a retried request
 A request flit with any other opcode is dropped, its link credit is returned,
 and ``ERROR.UNSUPPORTED`` is set. A response whose opcode, tag or state is not
 expected by the entry that its ``TxnID`` names is dropped and sets
-``ERROR.UNEXPECTED``.
+``ERROR.UNEXPECTED``. Each snoop expects only these responses and states:
+
+====================  =====================  ===================
+Snoop                 Response               ``Resp``
+====================  =====================  ===================
+SnpCleanInvalid       SnpResp                I, I_PD
+SnpUniqueFwd          SnpResp, SnpRespFwded  I, I_PD
+SnpNotSharedDirtyFwd  SnpResp, SnpRespFwded  I, SC, I_PD, SC_PD
+====================  =====================  ===================
 
 Read data never passes through the slice, and the slice sends no completion for
 a read. A read completes with the CompData that the memory controller
@@ -193,14 +201,15 @@ Link credits
 
 Each channel uses CHI link credits, one credit for one flit.
 
-* Inbound (REQ in, RSP in). The slice asserts ``lcrdv`` for one cycle for each
-  credit that it grants. After the main reset, and only once the filter has
-  finished its sweep, it grants 8 credits on each inbound channel, one a cycle.
-  The initial credits start two cycles after the sweep ends. Afterwards it
-  grants one credit for each flit that has left its input buffer. A response
-  flit leaves the cycle after its capture, so its credit returns at once. The
-  mesh may send one flit for each credit that it holds, and a flit that
-  arrives while the mesh holds no credit by the slice's count is dropped.
+* Inbound (REQ in, RSP in). The slice asserts ``lcrdv`` for one cycle for
+  each credit that it grants. After the main reset, and only once the filter
+  has finished its sweep, it grants 8 credits on each inbound channel, one a
+  cycle, the first at the 264th ``clk`` edge after ``rst_n`` rises. Afterwards
+  it grants one credit for each flit that has left its input buffer. The
+  credit of a response flit is asserted at the second ``clk`` edge after the
+  edge that captured the flit. The mesh may send one flit for each credit that
+  it holds, and a flit that arrives while the mesh holds no credit by the
+  slice's count is dropped.
 * Outbound (SNP out, REQ out, RSP out). The mesh asserts ``lcrdv`` for one cycle
   for each credit. The slice counts up to 15 credits on each channel and sends
   a flit only while it holds one. The counts are zero after the main reset and
@@ -277,9 +286,12 @@ Further rules:
 * A snoop's ``TgtID`` is ``{2'b00, core pair}``. The snoops of an eviction
   carry QoS, NS and TraceTag 0, and a snoop that does not forward carries
   FwdNID and FwdTxnID 0.
-* If the filter shows an evicting line with exactly one holder other than the
-  requester, a read treats that holder as the unique holder, because it may
-  still hold the line dirty. With several holders the line is taken as shared.
+* A read treats the holder of an evicting line as the unique holder when the
+  presence shows exactly one core pair and that core pair is not the
+  requester, because it may still hold the line dirty. When the presence shows
+  more core pairs, the requester among them, the line is taken as shared,
+  because only a ReadShared gives a line a second holder, and it leaves every
+  holder clean.
 * The ReadNoSnp that follows invalidating snoops also waits for the memory
   side's Comp of every response with PassDirty, so that it never overtakes
   dirty data on its way to memory.
@@ -303,7 +315,10 @@ WriteBackFull, Evict                     *p* removed; the way is freed when no h
 =======================================  ===============================================================
 
 The entry is freed, and the next entry for its line may start, once the filter
-has written the update and every flit that the entry waits for has arrived.
+has written the update, every flit that the entry waits for has arrived, and
+the egress has taken every flit that the entry sends. A flit taken by the
+egress may still wait there for a link credit, so the Comp of an Evict can
+leave after the next transaction of its line has started.
 
 Filter capacity and evictions
 -----------------------------
@@ -356,8 +371,10 @@ PCrdGrant.
 A0 reads a waiting lookup ahead of every update, so the updates of a group,
 and the entries that wait for them, wait as long as lookups of that group keep
 arriving. A1 reads updates first while six or more wait in the group, and
-lookups first again as soon as five or fewer wait. An update that follows an
-access to its own set by one cycle waits that cycle in either stepping.
+lookups first again as soon as five or fewer wait. A lookup or an update that
+follows an access to its own set by one cycle waits that cycle in either
+stepping (the set lock). Only lookups free of the set lock go ahead of
+updates, so a lookup that waits for the lock does not hold back an update.
 
 Retries and protocol credits
 ----------------------------
@@ -421,7 +438,8 @@ Requests that meet                                       Outcome
 =======================================================  ==============================================================
 Two requests to one line                                 served one after the other, in the order of acceptance
 A request and an eviction of one line                    in the order in which they reached the bank
-Requests to different lines of one bank                  no order between them
+Requests to one bank                                     allocated or retried in the order of their capture
+Requests to different lines of one bank                  served in no fixed order
 Requests to one bank while it is full                    each is retried; the credited return always finds an entry
 A credited return and a new request in one cycle         the credited return has its entry; the new one may be retried
 A new read and a credited read in A1                     the new read is retried unless entries below the kept ones
@@ -503,12 +521,15 @@ tag sets ``ERROR.LOST_UPDATE`` and writes nothing.
 Resets
 ------
 
-Both resets are asserted asynchronously at their pins. The management reset
-is released through a two-stage synchronizer, so the management domain leaves
-reset two ``mgmt_clk`` edges after ``mgmt_rst_n`` rises. The main reset passes a
-two-stage synchronizer and then one register in each region of the die, so the
-main domain takes its reset values at the second ``clk`` edge after ``rst_n``
-falls and leaves reset three ``clk`` edges after ``rst_n`` rises.
+Both resets are asserted asynchronously at their pins. The management reset is
+released through a two-stage synchronizer, so the management domain leaves
+reset two ``mgmt_clk`` edges after ``mgmt_rst_n`` rises. It takes its reset
+values at the first ``mgmt_clk`` edge after ``mgmt_rst_n`` falls, so a
+``reg_ack`` raised before the fall can still be seen at that edge. The main
+reset passes a two-stage synchronizer and then one register in each region of
+the die, so the main domain takes its reset values at the second ``clk`` edge
+after ``rst_n`` falls and leaves reset three ``clk`` edges after ``rst_n``
+rises.
 
 .. list-table::
    :header-rows: 1
@@ -546,10 +567,10 @@ Either reset also resets both halves of the register crossing: each reset is
 synchronized into the other clock and clears that side's handshake. After the
 reset ends, a ``reg_req`` that is still high is served as a new access, once.
 An access to a main-domain register that was in flight when the main reset
-asserted is performed after the main domain leaves reset, on the reset values.
-A write that was in flight when the management reset asserted may or may not
-have taken effect. An access to ID or SCRATCH is served normally during a main
-reset.
+asserted (from the rise of ``reg_req`` until ``reg_ack`` rises) is performed
+after the main domain leaves reset, on the reset values. A write that was in
+flight when the management reset asserted may or may not have taken effect.
+An access to ID or SCRATCH is served normally during a main reset.
 
 A reset of the main domain alone loses the filter's contents, so the system
 must not leave lines of this slice in the core pairs across it. Because the

@@ -159,8 +159,9 @@ the responses that it expects. After the last one it sends its update, and it
 is freed when the filter's acknowledge for that update has arrived. An Evict is
 answered with Comp when its lookup result arrives. Request entry *i* keeps its payload in row *i* of the
 payload store; eviction entries need none. An entry sends its update only when
-every flit that it sends and waits for is done, so it frees on the filter's
-acknowledge, and at most one entry frees a cycle.
+the flits that it sends and waits for are done (see *Transactions* in
+*Interface of the slice*), so it frees on the filter's acknowledge, and at
+most one entry frees a cycle.
 
 Updates
 ~~~~~~~
