@@ -221,17 +221,18 @@ def main():
     wires = []
     moved = {}
 
+    # an instance may not share its name with a net
     def cell(kind, name, pins):
-        added.append(f"  {kind}{SUFFIX} {name} (\n" + ",\n".join(f"    .{pin}({net})" for pin, net in pins.items()) + "\n  );\n")
+        added.append(f"  {kind}{SUFFIX} {name}_gate (\n" + ",\n".join(f"    .{pin}({net})" for pin, net in pins.items()) + "\n  );\n")
         wires.extend(net for pin, net in pins.items() if pin in outputs[kind + SUFFIX])
 
     resp_one = "snoop_state_resp_1"
     resp_zero = "snoop_state_resp_0"
     snoop_opcode = "snoop_state_snoop_opcode"
-    cell("INVx2", "snoop_state_resp_1_inv", {"A": inverted_output("rsp_resp_q[1]"), "Y": resp_one})
-    cell("INVx2", "snoop_state_resp_0_inv", {"A": inverted_output("rsp_resp_q[0]"), "Y": resp_zero})
+    cell("INVx2", "snoop_state_resp_1", {"A": inverted_output("rsp_resp_q[1]"), "Y": resp_one})
+    cell("INVx2", "snoop_state_resp_0", {"A": inverted_output("rsp_resp_q[0]"), "Y": resp_zero})
     # SnpResp (0x01) and SnpRespFwded (0x09) differ in bit 3 alone
-    cell("INVx2", "snoop_state_opcode_0_inv", {"A": inverted_output("rsp_opcode_q[0]"), "Y": "snoop_state_opcode_0"})
+    cell("INVx2", "snoop_state_opcode_0", {"A": inverted_output("rsp_opcode_q[0]"), "Y": "snoop_state_opcode_0"})
     cell("AND4x1", "snoop_state_snoop_opcode", {"A": "snoop_state_opcode_0", "B": inverted_output("rsp_opcode_q[1]"),
                                                 "C": inverted_output("rsp_opcode_q[2]"), "D": inverted_output("rsp_opcode_q[4]"), "Y": snoop_opcode})
     lines = []
