@@ -7,7 +7,13 @@ log_dir=build/ci
 mkdir -p "$log_dir"
 passed=0
 failed=0
+listed=0
 failures=()
+# checks that fail for a known reason and stay in as listed misses: a name
+# and its reason a line. A listed check that passes fails, so that the list
+# is kept true.
+misses=tests/ci_misses
+reason_of() { awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print }' "$misses" 2>/dev/null; }
 
 run() {
   local name=$1
@@ -24,9 +30,18 @@ report() {
   local name=$1
   local verdict seconds
   read -r verdict seconds <"$log_dir/$name.result"
-  if [ "$verdict" = pass ]; then
+  local reason
+  reason=$(reason_of "$name")
+  if [ "$verdict" = pass ] && [ -n "$reason" ]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "STALE $name ($seconds s) passes, but $misses still lists it"
+  elif [ "$verdict" = pass ]; then
     passed=$((passed + 1))
     echo "PASS  $name ($seconds s)"
+  elif [ -n "$reason" ]; then
+    listed=$((listed + 1))
+    echo "MISS  $name ($seconds s), listed: $reason"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -83,5 +98,5 @@ for name in "${checks[@]}"; do
 done
 
 echo "failed: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $listed listed misses"
 [ "$failed" -eq 0 ]
