@@ -133,8 +133,7 @@ The block takes the whole static IR-drop limit of 3% per rail from the bumps
 to the cells: 2.5% for the top's grid and 0.5% for each partition's grid,
 whose drops add. The chip must therefore bring the nominal supply to the
 bumps, with its own package and bump drop outside this budget. The measured
-drops of each level and their sum are in *Verbena-HN slice*, *Targets and
-results*. The drops take 3 mW for each ``fakeram_256x128`` and 1.5 mW for each
+drops of each level and their sum are in *Verbena-HN slice*, *Sign-off*. The drops take 3 mW for each ``fakeram_256x128`` and 1.5 mW for each
 ``fakeregfile_64x64``, as the specification sets.
 
 Views

@@ -232,8 +232,9 @@ Plusargs                         Checks
                                  completion channel is stalled, and an eviction of one of their lines.
 ``+test=resets``                 Each reset alone in mid-traffic and across register accesses (table below).
 ``+test=registers``              Register map, misaligned and unmapped addresses, read-only writes, errors and
-                                 write-one-to-clear, responses that no entry expects, new node IDs in every flit,
-                                 a credit beyond 15 lost.
+                                 write-one-to-clear, responses that no entry expects, snoop responses in states
+                                 that their snoop does not allow, new node IDs in every flit, a credit beyond 15
+                                 lost.
 ``+test=stalls``                 The completion channel stalled with each bank full in turn: requests held in the
                                  bank's input buffer behind a refused one and then accepted, among them in banks
                                  0 and 1 a ReadUnique that invalidates the holders of its line while earlier
@@ -407,6 +408,11 @@ a WriteBackFull, whose completion waits for the completion channel
 A response that it does not expect to each active request entry of  registers
 bank 0 and to every eighth of the other banks, and one whose TxnID
 names no entry
+Two answers in states that the snoop does not allow to each of a    registers
+SnpCleanInvalid, a SnpNotSharedDirtyFwd, a SnpUniqueFwd and an
+eviction's SnpCleanInvalid, ahead of the holders' own answers.
+Each sets ERROR.UNEXPECTED alone, no ReadNoSnp leaves before the
+holders answer, and their own answers are then taken unflagged
 Main reset in mid-traffic with the link partner, flits sent during  resets      DR-9
 the reset ignored, first request on the first credit
 NODE_CONFIG write and read in flight across a main reset, after     resets      DR-10

@@ -11,19 +11,19 @@ hn_bank-a0,bench_util_req_out_pct,49.8
 hn_bank-a0,bench_util_rsp_in_pct,72
 hn_bank-a0,bench_util_rsp_out_pct,49.5
 hn_bank-a0,bench_util_snp_out_pct,1.2
-hn_bank-a0,cell_area_um2,4304.91
-hn_bank-a0,core_area_um2,9975.87
-hn_bank-a0,die_area_um2,10458.1
+hn_bank-a0,cell_area_um2,4284.6
+hn_bank-a0,core_area_um2,10042.5
+hn_bank-a0,die_area_um2,10526.1
 hn_bank-a0,excepted_endpoints,0
-hn_bank-a0,exceptions,2
-hn_bank-a0,hold_slack_ns,0.005027
+hn_bank-a0,exceptions,1
+hn_bank-a0,hold_slack_ns,0.008267
 hn_bank-a0,period_ns,1.111
-hn_bank-a0,power_mw,9.89609
-hn_bank-a0,setup_slack_ns,0.024666
-hn_bank-a0,synth_cells,21943
-hn_bank-a0,timed_endpoints,23904
-hn_bank-a0,wire_length_um,164503
-hn_bank-a1,bench_cycles,6051
+hn_bank-a0,power_mw,9.83473
+hn_bank-a0,setup_slack_ns,0.014612
+hn_bank-a0,synth_cells,22201
+hn_bank-a0,timed_endpoints,29791
+hn_bank-a0,wire_length_um,165085
+hn_bank-a1,bench_cycles,6006
 hn_bank-a1,bench_latency_cycles_max,13
 hn_bank-a1,bench_requests_per_kcycle,1000
 hn_bank-a1,bench_stride_16_requests_per_kcycle,1000
@@ -35,43 +35,43 @@ hn_bank-a1,bench_util_req_out_pct,49.9
 hn_bank-a1,bench_util_rsp_in_pct,71.2
 hn_bank-a1,bench_util_rsp_out_pct,49.7
 hn_bank-a1,bench_util_snp_out_pct,0.8
-hn_bank-a1,cell_area_um2,4304.91
-hn_bank-a1,core_area_um2,9975.87
-hn_bank-a1,die_area_um2,10458.1
+hn_bank-a1,cell_area_um2,4284.6
+hn_bank-a1,core_area_um2,10042.5
+hn_bank-a1,die_area_um2,10526.1
 hn_bank-a1,excepted_endpoints,0
-hn_bank-a1,exceptions,2
-hn_bank-a1,hold_slack_ns,0.00499
+hn_bank-a1,exceptions,1
+hn_bank-a1,hold_slack_ns,0.008267
 hn_bank-a1,period_ns,1.111
-hn_bank-a1,power_mw,10.148
-hn_bank-a1,setup_slack_ns,0.02612
-hn_bank-a1,synth_cells,27144
-hn_bank-a1,timed_endpoints,23908
-hn_bank-a1,wire_length_um,165348
+hn_bank-a1,power_mw,10.095
+hn_bank-a1,setup_slack_ns,0.01484
+hn_bank-a1,synth_cells,27306
+hn_bank-a1,timed_endpoints,29795
+hn_bank-a1,wire_length_um,165944
 hn_filter-a0,bench_cycles,2368
 hn_filter-a0,cell_area_um2,6325.46
 hn_filter-a0,core_area_um2,54066.8
 hn_filter-a0,die_area_um2,55274.3
 hn_filter-a0,excepted_endpoints,0
-hn_filter-a0,exceptions,2
+hn_filter-a0,exceptions,1
 hn_filter-a0,hold_slack_ns,0.003635
 hn_filter-a0,period_ns,1.111
 hn_filter-a0,power_mw,100.211
 hn_filter-a0,setup_slack_ns,0.013398
 hn_filter-a0,synth_cells,28026
-hn_filter-a0,timed_endpoints,34340
+hn_filter-a0,timed_endpoints,41759
 hn_filter-a0,wire_length_um,645116
 hn_filter-a1,bench_cycles,2421
 hn_filter-a1,cell_area_um2,6325.46
 hn_filter-a1,core_area_um2,54066.8
 hn_filter-a1,die_area_um2,55274.3
 hn_filter-a1,excepted_endpoints,0
-hn_filter-a1,exceptions,2
+hn_filter-a1,exceptions,1
 hn_filter-a1,hold_slack_ns,0.004148
 hn_filter-a1,period_ns,1.111
 hn_filter-a1,power_mw,100.515
 hn_filter-a1,setup_slack_ns,0.015561
 hn_filter-a1,synth_cells,29142
-hn_filter-a1,timed_endpoints,34340
+hn_filter-a1,timed_endpoints,41759
 hn_filter-a1,wire_length_um,648940
 hn_slice-a0,bench_cycles,5988
 hn_slice-a0,bench_latency_cycles_max,13
@@ -85,19 +85,19 @@ hn_slice-a0,bench_util_req_out_pct,49.8
 hn_slice-a0,bench_util_rsp_in_pct,72
 hn_slice-a0,bench_util_rsp_out_pct,49.5
 hn_slice-a0,bench_util_snp_out_pct,1.2
-hn_slice-a0,cell_area_um2,4898.85
-hn_slice-a0,core_area_um2,135230
-hn_slice-a0,die_area_um2,137369
-hn_slice-a0,excepted_endpoints,392
+hn_slice-a0,cell_area_um2,5029.53
+hn_slice-a0,core_area_um2,135808
+hn_slice-a0,die_area_um2,137950
+hn_slice-a0,excepted_endpoints,668
 hn_slice-a0,exceptions,16
-hn_slice-a0,hold_slack_ns,0.005208
+hn_slice-a0,hold_slack_ns,0.005195
 hn_slice-a0,max_delays_ns,11.111
 hn_slice-a0,period_ns,1.111
-hn_slice-a0,power_mw,4.75296
-hn_slice-a0,setup_slack_ns,0.02102
+hn_slice-a0,power_mw,4.69633
+hn_slice-a0,setup_slack_ns,0.026233
 hn_slice-a0,synth_cells,14126
-hn_slice-a0,timed_endpoints,30940
-hn_slice-a0,wire_length_um,596269
+hn_slice-a0,timed_endpoints,38037
+hn_slice-a0,wire_length_um,597418
 hn_slice-a1,bench_cycles,6006
 hn_slice-a1,bench_latency_cycles_max,13
 hn_slice-a1,bench_requests_per_kcycle,1000
@@ -110,16 +110,16 @@ hn_slice-a1,bench_util_req_out_pct,49.9
 hn_slice-a1,bench_util_rsp_in_pct,71.2
 hn_slice-a1,bench_util_rsp_out_pct,49.7
 hn_slice-a1,bench_util_snp_out_pct,0.8
-hn_slice-a1,cell_area_um2,4898.85
-hn_slice-a1,core_area_um2,135230
-hn_slice-a1,die_area_um2,137369
-hn_slice-a1,excepted_endpoints,392
+hn_slice-a1,cell_area_um2,5029.53
+hn_slice-a1,core_area_um2,135808
+hn_slice-a1,die_area_um2,137950
+hn_slice-a1,excepted_endpoints,668
 hn_slice-a1,exceptions,16
-hn_slice-a1,hold_slack_ns,0.005288
+hn_slice-a1,hold_slack_ns,0.005195
 hn_slice-a1,max_delays_ns,11.111
 hn_slice-a1,period_ns,1.111
-hn_slice-a1,power_mw,4.77198
-hn_slice-a1,setup_slack_ns,0.020599
+hn_slice-a1,power_mw,4.71689
+hn_slice-a1,setup_slack_ns,0.025836
 hn_slice-a1,synth_cells,14126
-hn_slice-a1,timed_endpoints,30940
-hn_slice-a1,wire_length_um,596269
+hn_slice-a1,timed_endpoints,38037
+hn_slice-a1,wire_length_um,597418
