@@ -189,6 +189,15 @@ The block assumes the following of its neighbours:
 * The chip holds ``scan_en`` low outside scan shift, and the tester shifts
   the 33 chains at 100 MHz, chain 32 on ``mgmt_clk`` and the others on
   ``clk``.
+* In the shift mode ``scan_en`` is timed from its pin, with 5 ns of the
+  10 ns shift period outside the top (4 ns at a partition's pin). At SS
+  it reaches every scan flip-flop and clock gate test enable with 3.191 ns
+  to spare at the top, so it settles within about 1.81 ns of the pin,
+  setup included; the partitions keep 3.375 ns (bank) and 3.012 ns
+  (filter) of their 4 ns (whole sign-off runs of 41f8eab's layouts,
+  *Snoop response states and scan enable timing* in *Runs*). The tester
+  must leave at least 5 ns between a change of ``scan_en`` at the pin
+  and the next ``clk`` or ``mgmt_clk`` edge.
 
 Hand-off files
 --------------

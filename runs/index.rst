@@ -583,3 +583,23 @@ variants in the build folder and changed no committed setting.
      - n/a
      - 0
      - 102,182 (76%)
+   * - :doc:`snoop_state_scan_enable`
+     - hn_bank
+     - A0 on 41f8eab
+     - whole sign-off, A0 and A1 (PASS)
+     - +14.6
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - n/a
+   * - :doc:`snoop_state_scan_enable`
+     - hn_slice
+     - A0 on 41f8eab
+     - whole sign-off, A0 and A1 (PASS)
+     - +26.2
+     - 0
+     - +5.2
+     - n/a
+     - 0
+     - n/a
