@@ -9,11 +9,11 @@ passed=0
 failed=0
 listed=0
 failures=()
-# checks that fail for a known reason and stay in as listed misses: a name
-# and its reason a line. A listed check that passes fails, so that the list
-# is kept true.
-misses=tests/ci_misses
-reason_of() { awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print }' "$misses" 2>/dev/null; }
+# a failing check whose name is a row of signoff/pending, as the own checks
+# and simulations read it, is a listed miss; a listed check that passes is a
+# stale row and fails
+misses=signoff/pending
+reason_of() { awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print }' "$misses"; }
 
 run() {
   local name=$1
