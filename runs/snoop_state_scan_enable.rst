@@ -63,17 +63,39 @@ ps), mutants 29 of 30 and controls 17 of 20, bench 30.6 s; the bank's drop
 ``scan_en`` reaches its last pin with 3.375 ns to spare in the bank, 3.012
 ns in the filter (4 ns budgets) and 3.191 ns at the top (5 ns).
 
+Own checks, simulations and XOR
+-------------------------------
+
+``make xor``, ``make handoff`` and ``make own-sims`` ran on the first build
+of the day (14:15 to 14:19, ``THREADS=8``), before any rebuild; the sign-off
+runs' rebuilds at the same thread count reproduced every sign-off figure of
+those layouts, but the files were not compared byte for byte. ``make xor``
+found A1's base layers identical to A0's on 16 layers: 5,929,390 shapes in
+the bank, 15,351,951 in the filter and 170,727,086 in the top. ``make
+own-sims`` passed 6 of 6.
+
+``make own-checks`` (16:14) passed 10 of 12: flat timing setup +2.9 ps at
+SS and hold +6.2 ps at FF, utilization bank 45.3% and filter 53.7%, the
+widest channel 11.988 um, SLVT bank 2.1%, filter 9.3%, top 2.4%, spares bank
+2.67%, filter 4.57%, top 4.87%. ``make own-checks-a1`` passed 2 of 3: flat
+setup +2.5 ps, hold +6.2 ps, drop split VDD 1.595% and VSS 2.055%.
+
 Not run or not met
 ------------------
 
-* ``make own-checks`` (10 of 12) and ``make own-checks-a1`` (2 of 3) failed
-  ``clock_levels`` and ``ir_split``: make calls with ``THREADS=4`` and
-  ``THREADS=8`` in the same build rebuilt the synthesis, whose hash holds the
-  thread count, and the layouts behind it, so those checks read a newer GDS
-  than the sign-off runs had. ``make xor`` (identical on 16 layers, 170,727,086
-  shapes at the top) and ``make handoff`` ran in the same build and are not
-  counted. All four need a build at one thread count.
+* ``clock_levels`` fails in both steppings: 677 crossing register pairs over
+  the 55.6 ps bound at SS in A0 and 660 in A1, the worst -67.7 ps
+  (``gen_spine[1].u_req_stage.gen_pipe.gen_stage[0].valid_q[1]`` to
+  ``u_bank3/u_ingress.held_count[0]``), with ``u_bank3``'s clock 21.5 ps
+  before the top's at SS; at FF the worst is -50.1 ps. Release 1.0 had
+  +31.1 ps over 9,412 pairs. The bank's new layout moved its clock
+  arrival, which the top's balance does not yet follow; no rebalance has
+  been tried, and the row stands in ``signoff/pending``.
+* ``ir_split`` of A0 gave no figure: the bank's GDS had been rebuilt after
+  its sign-off run (make calls at ``THREADS=4`` and ``THREADS=8`` in the
+  same build rebuild the synthesis, whose hash holds the thread count), and
+  the check refuses an input newer than the run that it reads.
 * The continuous integration proof of the bank's netlist after global
-  placement against the sources ends INCONCLUSIVE (listed in
-  ``tests/ci_misses``); a trial naming ``rst_n`` as the reset used its
+  placement against the sources ends INCONCLUSIVE (a row of
+  ``signoff/pending``); a trial naming ``rst_n`` as the reset used its
   1,418 s budget and stayed INCONCLUSIVE.
