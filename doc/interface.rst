@@ -205,11 +205,12 @@ Each channel uses CHI link credits, one credit for one flit.
   each credit that it grants. After the main reset, and only once the filter
   has finished its sweep, it grants 8 credits on each inbound channel, one a
   cycle, the first at the 264th ``clk`` edge after ``rst_n`` rises. Afterwards
-  it grants one credit for each flit that has left its input buffer. The
-  credit of a response flit is asserted at the second ``clk`` edge after the
-  edge that captured the flit. The mesh may send one flit for each credit that
-  it holds, and a flit that arrives while the mesh holds no credit by the
-  slice's count is dropped.
+  it grants one credit for each flit that has left its input buffer. A
+  response flit's credit is asserted at the second ``clk`` edge after the edge
+  that captured the flit, or at the edge after the channel's previous credit if
+  that is later. The mesh may send one flit for each credit that it holds, and
+  a flit that arrives while the mesh holds no credit by the slice's count is
+  dropped.
 * Outbound (SNP out, REQ out, RSP out). The mesh asserts ``lcrdv`` for one cycle
   for each credit. The slice counts up to 15 credits on each channel and sends
   a flit only while it holds one. The counts are zero after the main reset and
