@@ -291,7 +291,7 @@ $(foreach level,hn_bank hn_filter,$(eval $(call partition_views,$(level))))
 hn_slice_WORK := $(PROJECT_DIR)/$(BUILD)/hn_slice/orfs
 hn_slice_RESULTS := $(BUILD)/hn_slice/orfs/results/asap7/hn_slice/base
 hn_slice_FINISH := flow/hn_slice/stages.mk flow/hn_slice/clock_tree_prepare.tcl flow/hn_slice/partition_clock_delay.tcl flow/hn_slice/delay_chains.tcl flow/hn_slice/final_report.tcl
-hn_slice_FLOW := $(filter-out flow/hn_slice/bump_sources.py flow/hn_slice/clock_balance.tcl flow/hn_slice/routed_budgets.tcl flow/hn_slice/check.tcl flow/hn_slice/channels.tcl flow/hn_slice/image.tcl flow/hn_slice/timing.tcl $(hn_slice_FINISH),$(wildcard flow/hn_slice/*))
+hn_slice_FLOW := $(filter-out flow/hn_slice/bump_sources.py flow/hn_slice/clock_balance.tcl flow/hn_slice/routed_budgets.tcl flow/hn_slice/routed_clock_levels.tcl flow/hn_slice/check.tcl flow/hn_slice/channels.tcl flow/hn_slice/image.tcl flow/hn_slice/timing.tcl $(hn_slice_FINISH),$(wildcard flow/hn_slice/*))
 hn_slice_VIEWS := $(foreach level,hn_bank hn_filter,$(BUILD)/views/$(level)/$(level).lef $(BUILD)/views/$(level)/$(level)_slow.lib $(BUILD)/views/$(level)/$(level)_fast.lib)
 
 $(BUILD)/hn_slice/floorplan.hash: $(BUILD)/hn_slice/synth/hn_slice.v constraints/hn_slice/func.sdc $(hn_slice_FLOW) $(FLOW_SCRIPTS) $(hn_slice_VIEWS)
@@ -376,7 +376,7 @@ $(BUILD)/hn_slice/grt.hash: $(hn_slice_RESULTS)/4_cts.odb flow/hn_slice/clock_ba
 $(hn_slice_RESULTS)/5_1_grt.odb: $(BUILD)/hn_slice/grt.hash
 	$(ORFS_TOP_FINISH) do-5_1_grt
 
-$(BUILD)/hn_slice/route.hash: $(hn_slice_RESULTS)/5_1_grt.odb flow/hn_slice/routed_budgets.tcl
+$(BUILD)/hn_slice/route.hash: $(hn_slice_RESULTS)/5_1_grt.odb flow/hn_slice/routed_budgets.tcl flow/hn_slice/routed_clock_levels.tcl flow/hn_slice/delay_chains.tcl
 $(hn_slice_RESULTS)/5_route.odb: $(BUILD)/hn_slice/route.hash
 	$(ORFS_TOP_FINISH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -1,3 +1,6 @@
+# the partitions' clocks balanced again on the extracted routed wires
+source $::env(FLOW_OWN)/hn_slice/routed_clock_levels.tcl
+
 # The port budgets count from the mean clock arrival at the registers, and
 # the register nearest that mean moves once the tree is routed: the one
 # chosen on placed wires ended 50 to 90 ps early of the routed mean, so the
