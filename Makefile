@@ -88,6 +88,18 @@ $(BUILD)/hn_bank/synth/hn_bank.v: $(BUILD)/hn_bank/synth.hash
 	$(call run_netlist_proof,hn_bank,$(BUILD)/hn_bank/synth/changed.v,$(hn_bank_SOURCES),$(REAL_BUILD)/hn_bank/synth/proof,$(hn_bank_MACRO_LIBS),$(BANK_FROZEN)/synth/stages)
 	cp -r $(BANK_FROZEN)/synth/stages $(BANK_FROZEN)/synth/registers.tsv $(BANK_FROZEN)/synth/choices.txt $(BUILD)/hn_bank/synth/
 	mv $(BUILD)/hn_bank/synth/changed.v $(BUILD)/hn_bank/synth/hn_bank.v
+
+# A synthesis of the present sources, whose stages are the hints of the proof
+# of the bank's placed netlist against those sources. That netlist's own
+# synthesis ran on release 1.0's sources, whose hints name other cells: with
+# them the proof after global placement paired no register with the sources'
+# result_state_q[0] and ended without an answer. Hints only guide the search,
+# and this netlist goes into no layout.
+$(BUILD)/hn_bank/hints.hash: $(hn_bank_SOURCES) designs/hn_bank.json constraints/hn_bank/func.sdc tools/synth.tcl tools/synthesis.mk
+$(BUILD)/hn_bank/hints.hash: private HASH_WORDS = $(SLOW_LIBS) $(hn_bank_MACRO_LIBS) $(SYNTH_DONT_USE)
+$(BUILD)/hn_bank/hints/hn_bank.v: $(BUILD)/hn_bank/hints.hash
+	rm -rf $(BUILD)/hn_bank/hints && mkdir -p $(BUILD)/hn_bank/hints
+	$(call run_synthesis,hn_bank,$(BUILD)/hn_bank/hints,$(hn_bank_SOURCES),,$(hn_bank_MACRO_LIBS))
 .PHONY: hn_bank-synth
 hn_bank-synth: $(BUILD)/hn_bank/synth/hn_bank.v
 synth: hn_bank-synth
@@ -192,8 +204,8 @@ $(BUILD)/hn_bank/gp_netlist.v: $(BANK_RESULTS)/3_3_place_gp.odb flow/write_netli
 
 .PHONY: hn_bank-gp hn_bank-eqcheck
 hn_bank-gp: $(BANK_RESULTS)/3_3_place_gp.odb
-hn_bank-eqcheck: $(BUILD)/hn_bank/gp_netlist.v
-	$(call run_eqcheck,hn_bank,$<,$(hn_bank_SOURCES),$(REAL_BUILD)/hn_bank/eqcheck,$(BANK_MACRO_LIBS),$(BUILD)/hn_bank/synth/stages)
+hn_bank-eqcheck: $(BUILD)/hn_bank/gp_netlist.v $(BUILD)/hn_bank/hints/hn_bank.v
+	$(call run_eqcheck,hn_bank,$<,$(hn_bank_SOURCES),$(REAL_BUILD)/hn_bank/eqcheck,$(BANK_MACRO_LIBS),$(BUILD)/hn_bank/hints/stages)
 
 ci-flow: hn_bank-gp hn_bank-eqcheck
 

@@ -1,19 +1,14 @@
 #!/bin/bash
 # Every check of continuous integration. The testbench runs of the three
 # levels go side by side with the layout checks; a failing check does not stop
-# the others, and the last line gives the counts.
+# the others, and the last line gives the counts. Any failing check fails
+# the run.
 set -u
 log_dir=build/ci
 mkdir -p "$log_dir"
 passed=0
 failed=0
-listed=0
 failures=()
-# a failing check whose name is a row of signoff/pending, as the own checks
-# and simulations read it, is a listed miss; a listed check that passes is a
-# stale row and fails
-misses=signoff/pending
-reason_of() { awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print }' "$misses"; }
 
 run() {
   local name=$1
@@ -29,19 +24,13 @@ run() {
 report() {
   local name=$1
   local verdict seconds
-  read -r verdict seconds <"$log_dir/$name.result"
-  local reason
-  reason=$(reason_of "$name")
-  if [ "$verdict" = pass ] && [ -n "$reason" ]; then
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "STALE $name ($seconds s) passes, but $misses still lists it"
-  elif [ "$verdict" = pass ]; then
+  if ! read -r verdict seconds <"$log_dir/$name.result"; then
+    verdict=fail
+    seconds=?
+  fi
+  if [ "$verdict" = pass ]; then
     passed=$((passed + 1))
     echo "PASS  $name ($seconds s)"
-  elif [ -n "$reason" ]; then
-    listed=$((listed + 1))
-    echo "MISS  $name ($seconds s), listed: $reason"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -98,5 +87,5 @@ for name in "${checks[@]}"; do
 done
 
 echo "failed: ${failures[*]:-none}"
-echo "$passed passed, $failed failed, $listed listed misses"
+echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
