@@ -167,7 +167,14 @@ clocked the partitions 20 to 69 ps ahead of the top's registers. After the
 tree and ahead of its repair, each partition's clock pin gets up to a few
 delay buffers beside it, so that the middle of its view's paths falls 10 ps
 (slow) and 3 ps (fast) before the mean arrival at the top's own registers
-(*Partition clock delay at the top*). The repairs keep these buffers.
+(*Partition clock delay at the top*). The same balance is taken again on the
+global routes, and once more on the extracted routed wires ahead of the
+routed repair, where the top's long leaf wires come out later than either
+estimate: a partition whose registers are early of the top's by more than
+12 ps at one corner, and late by no more than 6 ps at the other, gets delay
+buffers in front of its clock pin, which are routed at once (*Partition
+clocks on the routed wires, and the bank's proof after placement*). The
+repairs keep these buffers.
 
 The tree's nets have no wider spacing rule, because the egress buffers' clock
 gates each drive flip-flops along much of the spine and their trees run there

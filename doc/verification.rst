@@ -301,27 +301,17 @@ all                          139,908         41.9       138,774         40.3
 ===========================  ==============  =========  ==============  =========
 
 The same two benches, built as sign-off builds them and run one run at a time
-on each in turn on the same loaded machine, took 41.0 and 39.0 s. The bench
-still does not run under 40 s with a margin, because the cycles that the
-design's evaluation costs dominate, and a shorter run would drop cases or
-traffic.
+on each in turn on the same loaded machine, took 41.0 and 39.0 s. The
+cycles that the design's evaluation costs dominate, and a shorter run would
+drop cases or traffic, so the time follows the machine and its load.
 
-In the whole sign-offs of the ECO-ready layouts (*Sign-off of the ECO-ready
-layouts*), with the model and bench of d6a7be1, sign-off counted 40.9 s for
-the bank's A0 bench, the only run on the machine then, and 43.2 s for the
-top's A0 bench, which shared the machine with a run of continuous
-integration. With the A1 sources the bench took 42.5 s at the bank and
-44.2 s at the top, which shared the machine with each other.
-
-In release 1.0 at 1e3c8fb (*Release 1.0, second run*), each run alone on
-the machine but for a one-minute flat timing run beside the bank's A0, the
-same benches took 43.6 s at the bank's A0, 38.2 s at its A1, 39.2 s at the
-top's A0 and 41.8 s at its A1. The filter's own bench took 2.6 s (A0) and
-2.9 s (A1). Sign-off runs its other checks beside the bench, and the times
-vary with their load. The target of 40 s for
-each level's bench is therefore missed at the bank's A0 and the top's A1, by
-3.6 s and 1.8 s in the release, after the three changes above. It stays
-open.
+In the whole ``make signoff`` at 9d3f39d (*Partition clocks on the routed
+wires, and the bank's proof after placement*), sign-off counted 33.3 s for
+the bank's A0 bench, which shared the machine with a run of continuous
+integration for part of it, 27.6 s for the bank's A1, 28.1 s for the top's
+A0 and 31.4 s for its A1; the filter's own bench took 1.2 s (A0) and 1.4 s
+(A1). Every level and stepping is under the 40 s target in that run, the
+bank's A0 by the least margin, 6.7 s.
 
 Directed cases
 --------------

@@ -603,3 +603,33 @@ variants in the build folder and changed no committed setting.
      - n/a
      - 0
      - n/a
+   * - :doc:`routed_clock_balance`
+     - hn_bank
+     - A0 on 9d3f39d
+     - make signoff, A0 and A1 (PASS)
+     - +14.6
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - n/a
+   * - :doc:`routed_clock_balance`
+     - hn_filter
+     - A0 on 9d3f39d
+     - make signoff, A0 and A1 (PASS)
+     - +13.4
+     - 0
+     - +3.6
+     - n/a
+     - 0
+     - n/a
+   * - :doc:`routed_clock_balance`
+     - hn_slice
+     - A0 on 9d3f39d
+     - make signoff, A0 and A1 (PASS)
+     - +28.8
+     - 0
+     - +4.6
+     - n/a
+     - 0
+     - n/a

@@ -1,5 +1,5 @@
 Partition clocks on the routed wires, and the bank's proof after placement
-=========================================================================
+==========================================================================
 
 The layouts of 41f8eab signed off every level and stepping with ``SIGNOFF
 PASS`` (:doc:`snoop_state_scan_enable`), but the own check ``clock_levels``
@@ -92,3 +92,59 @@ A dry run of continuous integration on a clean clone of 9d3f39d, with an
 empty home folder and ``CI=true``, pinned to six cores beside the whole
 sign-off run below, gave 17 passed, 0 failed in 18 minutes, ``flow-bank``
 among them (217 s).
+
+Whole sign-off
+--------------
+
+A clean clone of 9d3f39d, with ``build`` linked to an empty folder, ran
+``make signoff`` and then ``make handoff`` with ``THREADS=8`` on 2026-12-22
+from 20:54 to 23:21 (147 minutes); both exited 0. Every result below comes
+from that one build.
+
+=========  ========  ===========================  ==========  ==========  =======
+Level      Stepping  Verdict                      Setup, SS   Hold, FF    Cells
+=========  ========  ===========================  ==========  ==========  =======
+hn_bank    A0        ``SIGNOFF PASS``, 28 passed  +14.6 ps    +8.3 ps     22,201
+hn_bank    A1        ``SIGNOFF PASS``, 29 passed  +14.8 ps    +8.3 ps     27,306
+hn_filter  A0        ``SIGNOFF PASS``, 28 passed  +13.4 ps    +3.6 ps     28,026
+hn_filter  A1        ``SIGNOFF PASS``, 29 passed  +15.6 ps    +4.1 ps     29,142
+hn_slice   A0        ``SIGNOFF PASS``, 28 passed  +28.8 ps    +4.6 ps     14,126
+hn_slice   A1        ``SIGNOFF PASS``, 28 passed  +28.7 ps    +4.6 ps     14,126
+=========  ========  ===========================  ==========  ==========  =======
+
+The partitions' figures equal those of 41f8eab's layouts, whose files they
+share. Last lines of the top's A0 run::
+
+  PASS  mutants      2 of 2 items passed, 1534 s
+  PASS  drc          3 of 3 items passed, 2247 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS hn_slice-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Other figures of the same runs: the top's drop 1.135% VDD and 1.638% VSS
+(A1 1.134% and 1.633%), port register skew 46.1 ps at the top, 12.7 ps in
+the bank and 34.6 ps in the filter (A1 34.9 ps), bound 55.6 ps; mutants
+caught bank 29 and 28 of 30, filter 29 of 30, top 29 of 30 in each
+stepping; the bench's processor seconds bank 33.3 and 27.6, top 28.1 and
+31.4, the filter's own bench 1.2 and 1.4 (A0 and A1). The top's drc check
+read 283 of the die's 1,411 windows and left 170,885 markers in 17 rules
+that stock blocks break too unjudged.
+
+* ``make own-checks``: 12 of 12. ``clock_levels`` as above; flat timing
+  setup +20.9 ps at SS and hold +7.8 ps at FF; utilization bank 45.3% and
+  filter 53.7%; widest channel 11.988 um; SLVT bank 2.1%, filter 9.3%, top
+  2.4%; spares bank 2.67%, filter 4.57%, top 4.90%; ``ir_split`` VDD
+  1.594% and VSS 2.056%.
+* ``make own-sims``: 6 of 6.
+* ``make own-checks-a1``: 3 of 3. ``clock_levels`` worst -46.8 ps at SS and
+  +37.8 ps at FF over 9,414 pairs; flat setup +3.2 ps at SS (inside
+  ``u_bank2``) and hold +7.8 ps; ``ir_split`` VDD 1.594% and VSS 2.052%.
+* ``make xor``: base layers identical on 16 layers, 5,929,390 shapes in the
+  bank, 15,351,951 in the filter and 170,699,563 in the top.
+* ``make handoff``: built.
+* ``make a1-eqcheck``, run in the same build after the sign-off: both A1
+  netlists EQUIVALENT.
+* The A1 patches' logs: the bank's patch used 84 spare gates and 2 spare
+  flip-flops, the filter's 187 spare gates in four groups.
+
+No ECO script or patch of the tree became unneeded with these layouts, and
+the signoff/pending list is empty.

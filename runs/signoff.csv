@@ -85,19 +85,19 @@ hn_slice-a0,bench_util_req_out_pct,49.8
 hn_slice-a0,bench_util_rsp_in_pct,72
 hn_slice-a0,bench_util_rsp_out_pct,49.5
 hn_slice-a0,bench_util_snp_out_pct,1.2
-hn_slice-a0,cell_area_um2,5029.53
+hn_slice-a0,cell_area_um2,5001.07
 hn_slice-a0,core_area_um2,135808
 hn_slice-a0,die_area_um2,137950
 hn_slice-a0,excepted_endpoints,668
 hn_slice-a0,exceptions,16
-hn_slice-a0,hold_slack_ns,0.005195
+hn_slice-a0,hold_slack_ns,0.004606
 hn_slice-a0,max_delays_ns,11.111
 hn_slice-a0,period_ns,1.111
-hn_slice-a0,power_mw,4.69633
-hn_slice-a0,setup_slack_ns,0.026233
+hn_slice-a0,power_mw,4.68934
+hn_slice-a0,setup_slack_ns,0.028804
 hn_slice-a0,synth_cells,14126
 hn_slice-a0,timed_endpoints,38037
-hn_slice-a0,wire_length_um,597418
+hn_slice-a0,wire_length_um,596786
 hn_slice-a1,bench_cycles,6006
 hn_slice-a1,bench_latency_cycles_max,13
 hn_slice-a1,bench_requests_per_kcycle,1000
@@ -110,16 +110,16 @@ hn_slice-a1,bench_util_req_out_pct,49.9
 hn_slice-a1,bench_util_rsp_in_pct,71.2
 hn_slice-a1,bench_util_rsp_out_pct,49.7
 hn_slice-a1,bench_util_snp_out_pct,0.8
-hn_slice-a1,cell_area_um2,5029.53
+hn_slice-a1,cell_area_um2,5001.07
 hn_slice-a1,core_area_um2,135808
 hn_slice-a1,die_area_um2,137950
 hn_slice-a1,excepted_endpoints,668
 hn_slice-a1,exceptions,16
-hn_slice-a1,hold_slack_ns,0.005195
+hn_slice-a1,hold_slack_ns,0.004606
 hn_slice-a1,max_delays_ns,11.111
 hn_slice-a1,period_ns,1.111
-hn_slice-a1,power_mw,4.71689
-hn_slice-a1,setup_slack_ns,0.025836
+hn_slice-a1,power_mw,4.70961
+hn_slice-a1,setup_slack_ns,0.028729
 hn_slice-a1,synth_cells,14126
 hn_slice-a1,timed_endpoints,38037
-hn_slice-a1,wire_length_um,597418
+hn_slice-a1,wire_length_um,596786
