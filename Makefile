@@ -396,7 +396,22 @@ $(BUILD)/hn_slice/final.hash: $(hn_slice_RESULTS)/5_route.odb
 $(hn_slice_RESULTS)/6_final.def: $(BUILD)/hn_slice/final.hash
 	$(ORFS_TOP_FINISH) do-finish
 
-$(hn_slice_RESULTS)/6_final.gds: $(hn_slice_RESULTS)/6_final.def $(foreach level,hn_bank hn_filter,$($(level)_RESULTS)/6_final.gds)
+# the partitions' GDS as the top's merge reads them: the vias and fill that
+# each partition's DEF made carry its name, and its library cells are left
+# to the library files that the top's merge reads, the cells' files of the
+# three Vt flavours
+MERGE_LIBRARY := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# $(1) the top's flow variant, $(2) partition, $(3) its results
+define merge_input
+$(BUILD)/hn_slice/merge/$(1)/$(2).gds: $(3)/6_final.gds flow/merge_input.py
+	@mkdir -p $$(@D)
+	$$(PYTHON_EXE) flow/merge_input.py $$< $(2) $$@ --library $$(MERGE_LIBRARY) --allow-empty fake > $$(@:.gds=.log) 2>&1 \
+	  || { cat $$(@:.gds=.log); rm -f $$@; exit 1; }
+	@cat $$(@:.gds=.log)
+endef
+$(foreach level,hn_bank hn_filter,$(eval $(call merge_input,base,$(level),$($(level)_RESULTS))))
+
+$(hn_slice_RESULTS)/6_final.gds: $(hn_slice_RESULTS)/6_final.def $(foreach level,hn_bank hn_filter,$(BUILD)/hn_slice/merge/base/$(level).gds)
 	$(ORFS_TOP_FINISH) do-gds
 
 $(BUILD)/hn_slice/hn_slice_routed.png: $(hn_slice_RESULTS)/6_final.def flow/hn_slice/image.tcl

@@ -134,9 +134,10 @@ $(hn_slice_A1_RESULTS)/6_final.def: $(hn_slice_RESULTS)/6_final.def
 	mkdir -p $(@D)
 	for file in 6_final.def 6_final.odb 6_final.v 6_final.spef 6_final.sdc; do cp $(hn_slice_RESULTS)/$$file $(@D)/$$file; done
 
-$(hn_slice_A1_RESULTS)/6_final.gds: $(hn_slice_A1_RESULTS)/6_final.def $(foreach level,hn_bank hn_filter,$($(level)_A1_RESULTS)/6_final.gds)
+$(foreach level,hn_bank hn_filter,$(eval $(call merge_input,a1,$(level),$($(level)_A1_RESULTS))))
+$(hn_slice_A1_RESULTS)/6_final.gds: $(hn_slice_A1_RESULTS)/6_final.def $(foreach level,hn_bank hn_filter,$(BUILD)/hn_slice/merge/a1/$(level).gds)
 	mkdir -p $(hn_slice_WORK)/logs/asap7/hn_slice/a1
-	$(ORFS_TOP_FINISH) FLOW_VARIANT=a1 ADDITIONAL_GDS="$(foreach level,hn_bank hn_filter,$($(level)_A1_RESULTS)/6_final.gds)" do-gds
+	$(ORFS_TOP_FINISH) FLOW_VARIANT=a1 ADDITIONAL_GDS="$(foreach level,hn_bank hn_filter,$(PROJECT_DIR)/$(BUILD)/hn_slice/merge/a1/$(level).gds)" do-gds
 
 .PHONY: hn_slice-a1 hn_slice-a1-signoff
 hn_slice-a1: $(hn_slice_A1_RESULTS)/6_final.gds $(A1_VIEWS)
