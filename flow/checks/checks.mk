@@ -65,6 +65,24 @@ $(foreach level,hn_bank hn_filter,$(eval $(call layout_check,utilization,$(level
 $(eval $(call layout_check,channels,hn_slice))
 $(foreach check,slvt spares,$(foreach level,hn_bank hn_filter hn_slice,$(eval $(call layout_check,$(check),$(level)))))
 
+# M1-M3 spacing of each level's final GDS, on the whole die: no two edges
+# closer than 18 nm (metal_gaps), and the tip spacings S.2-S.5 (tip_gaps)
+OWN_GDS_hn_bank ?= $(hn_bank_RESULTS)/6_final.gds
+OWN_GDS_hn_filter ?= $(hn_filter_RESULTS)/6_final.gds
+OWN_GDS_hn_slice ?= $(hn_slice_RESULTS)/6_final.gds
+# $(1) check, $(2) its rules, $(3) level
+define gap_check
+.PHONY: check-$(1)-$(3)
+check-$(1)-$(3):
+	$$(call own_check,$(1).$(3),$$(PYTHON_EXE) flow/checks/metal_gaps.py $$(OWN_GDS_$(3)) $(3) $(1).$(3) --rules $(2) \
+	  --threads $$(THREADS) --places $$(CHECKS)/$(1).$(3).places)
+OWN_GDS_CHECKS += $(1).$(3)
+endef
+OWN_GDS_CHECKS :=
+$(foreach level,hn_bank hn_filter hn_slice,$(eval $(call gap_check,metal_gaps,floor,$(level))))
+$(foreach level,hn_bank hn_filter hn_slice,$(eval $(call gap_check,tip_gaps,tips,$(level))))
+OWN_CHECKS += $(OWN_GDS_CHECKS)
+
 # the static drop of the top and of its worst partition on each rail, from
 # each level's whole sign-off run
 OWN_SIGNOFF_TOP ?= $(BUILD)/signoff/hn_slice-a0
@@ -84,7 +102,7 @@ own-checks:
 	@python3 flow/checks/final_summary.py $(CHECKS) signoff/pending $(OWN_CHECKS)
 
 # each check seen to fail once on a bad input made from the real one
-.PHONY: fault-flat_timing fault-clock_levels fault-utilization fault-channels fault-slvt fault-spares fault-ir_split
+.PHONY: fault-flat_timing fault-clock_levels fault-utilization fault-channels fault-slvt fault-spares fault-ir_split fault-metal_gaps
 
 # the top's wires at twice their capacitance, at the slow corner
 fault-flat_timing: $(CHECKS)/timing/fast.txt
@@ -120,14 +138,25 @@ fault-ir_split:
 	python3 flow/checks/final_faults.py drop $(OWN_SIGNOFF_TOP) $(CHECKS)/faults/ir_top VDD 3
 	$(call own_fault,ir_split,python3 flow/checks/final_ir_split.py $(CHECKS)/faults/ir_top $(OWN_SIGNOFF_PARTITIONS),ir_split fail: VDD drop)
 
-# A1: the flat timing on the A1 partitions' netlists and parasitics, and the
-# drop split from the whole A1 runs. The top's own layout is A0's, so its
-# layout checks above hold for both steppings.
-OWN_A1_CHECKS := flat_timing clock_levels ir_split
+# the filter's GDS with the M3 of its VIA23_1_2_36_36 vias 90 nm wide, as
+# the top's vias of that name draw it
+fault-metal_gaps:
+	@mkdir -p $(CHECKS)/faults
+	$(PYTHON_EXE) flow/checks/final_faults.py widen $(OWN_GDS_hn_filter) $(CHECKS)/faults/metal_gaps_hn_filter.gds \
+	  VIA_VIA23_1_2_36_36 30 0.018
+	$(call own_fault,metal_gaps,$(PYTHON_EXE) flow/checks/metal_gaps.py $(CHECKS)/faults/metal_gaps_hn_filter.gds hn_filter \
+	  metal_gaps.hn_filter --rules floor --threads $(THREADS),metal_gaps.hn_filter fail: [0-9]+ gaps .*M3 [0-9]+ \(narrowest 3\.0 nm\))
+
+# A1: the flat timing on the A1 partitions' netlists and parasitics, the
+# drop split from the whole A1 runs, and the spacing of the A1 GDS of every
+# level. The top's own layout is A0's, so its database checks above hold for
+# both steppings.
+OWN_A1_CHECKS := flat_timing clock_levels ir_split $(OWN_GDS_CHECKS)
 
 .PHONY: own-checks-a1
 own-checks-a1:
 	@$(MAKE) --no-print-directory own-checks CHECKS=$(BUILD)/checks-a1 OWN_CHECKS="$(OWN_A1_CHECKS)" \
 	  OWN_NETLISTS="$(hn_bank_A1_RESULTS)/6_final.v $(hn_filter_A1_RESULTS)/6_final.v $(OWN_TOP_NETLIST)" \
 	  OWN_PARTITION_SPEFS="$(foreach bank,0 1 2 3,u_bank$(bank) $(hn_bank_A1_RESULTS)/6_final.spef) u_filter $(hn_filter_A1_RESULTS)/6_final.spef" \
-	  OWN_SIGNOFF_TOP=$(BUILD)/signoff/hn_slice-a1 OWN_SIGNOFF_PARTITIONS="$(BUILD)/signoff/hn_bank-a1 $(BUILD)/signoff/hn_filter-a1"
+	  OWN_SIGNOFF_TOP=$(BUILD)/signoff/hn_slice-a1 OWN_SIGNOFF_PARTITIONS="$(BUILD)/signoff/hn_bank-a1 $(BUILD)/signoff/hn_filter-a1" \
+	  $(foreach level,hn_bank hn_filter hn_slice,OWN_GDS_$(level)=$($(level)_A1_RESULTS)/6_final.gds)

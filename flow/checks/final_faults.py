@@ -57,6 +57,23 @@ def raise_drop(source, target, rail, added):
     (Path(target) / "report.json").write_text(json.dumps(report, indent=1) + "\n")
 
 
+def widen_cell(source, target, cell_name, layer, grow_um):
+    """Copy a GDS with one cell's shapes on one layer widened on both sides in x."""
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(source)
+    cell = layout.cell(cell_name)
+    index = layout.find_layer(int(layer), 0)
+    if cell is None or index is None or cell.shapes(index).is_empty():
+        raise SystemExit(f"no shapes on {layer}/0 in cell {cell_name} of {source}")
+    region = db.Region(cell.shapes(index)).sized(round(grow_um / layout.dbu), 0, 2)
+    cell.shapes(index).clear()
+    cell.shapes(index).insert(region)
+    layout.write(target)
+    print(f"widened {cell_name} on {layer}/0 by {grow_um} um on each side, in {target}")
+
+
 if __name__ == "__main__":
     action, *arguments = sys.argv[1:]
     if action == "scale":
@@ -68,5 +85,7 @@ if __name__ == "__main__":
         print(f"scaled the capacitance of {net}, the clock of {instance}")
     elif action == "drop":
         raise_drop(arguments[0], arguments[1], arguments[2], float(arguments[3]))
+    elif action == "widen":
+        widen_cell(arguments[0], arguments[1], arguments[2], arguments[3], float(arguments[4]))
     else:
         raise SystemExit(f"no action {action}")

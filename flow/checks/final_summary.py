@@ -17,8 +17,16 @@ def own_rows(pending, keys):
 
 
 def main():
+    """Each own check passes, or fails as a listed miss of signoff/pending.
+
+    A row whose reason starts with 'tool:' names a check, or the stem of
+    several, that stands in for what sign-off can't judge: those checks
+    must pass, and the row stays while they stand in.
+    """
     folder, pending, keys = Path(sys.argv[1]), sys.argv[2], sys.argv[3:]
     rows = own_rows(pending, keys)
+    stand_ins = {row: reason for row, reason in rows.items() if reason.startswith("tool:")}
+    misses = {row: reason for row, reason in rows.items() if row not in stand_ins}
     counts = {"pass": 0, "listed": 0, "fail": 0}
     for key in keys:
         result = folder / f"{key}.txt"
@@ -26,21 +34,24 @@ def main():
         if not re.match(rf"{re.escape(key)} (pass|fail): ", line):
             line = f"{key} fail: no result line in {result}"
         passed = line.startswith(f"{key} pass: ")
-        if passed and key in rows:
+        stands_in = [row for row in stand_ins if row in (key, key.split(".")[0])]
+        if passed and key in misses:
             counts["fail"] += 1
             print(f"STALE  {line}\n       passes, but {pending} still lists it")
         elif passed:
             counts["pass"] += 1
-            print(f"PASS   {line}")
-        elif key in rows:
+            print(f"PASS   {line}" + "".join(f"\n       stands in for sign-off ({row})" for row in stands_in))
+        elif key in misses:
             counts["listed"] += 1
-            print(f"MISS   {line}\n       listed: {rows[key]}")
+            print(f"MISS   {line}\n       listed: {misses[key]}")
         else:
             counts["fail"] += 1
-            print(f"FAIL   {line}")
-    for key in sorted(rows.keys() - set(keys)):
+            print(f"FAIL   {line}" + "".join(f"\n       stands in for sign-off ({row}), and must pass" for row in stands_in))
+    stems = {key.split(".")[0] for key in keys}
+    judged = set(keys) | {row for row in stand_ins if row in stems}
+    for key in sorted(rows.keys() - judged):
         counts["fail"] += 1
-        print(f"STALE  {key}: {pending} lists it, but no own check has that key")
+        print(f"STALE  {key}: {pending} lists it, but no own check of this run has that key")
     print(f"own checks: {counts['pass']} passed, {counts['fail']} failed, {counts['listed']} listed misses")
     return 1 if counts["fail"] else 0
 
