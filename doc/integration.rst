@@ -221,6 +221,12 @@ File                       Content
 ``manifest.txt``           SHA-256 of every file, checked by ``sha256sum -c manifest.txt``
 =========================  ==================================================================
 
+In the top's GDS each partition is drawn from its own routed GDS. The vias
+and fill that a partition's DEF made are cells named after the partition
+(``hn_filter_VIA_VIA23_1_2_36_36``), apart from the top's vias of the same
+rule, and each library cell is drawn once, from the cell libraries
+(``flow/merge_input.py``).
+
 The views come from the same script as the partitions' views that the top is
 built on, and the A0 hand-off's slow and fast partition views and abstracts
 are byte for byte those of ``build/views``. The A1 top keeps the A0 top's

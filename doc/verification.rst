@@ -305,13 +305,12 @@ on each in turn on the same loaded machine, took 41.0 and 39.0 s. The
 cycles that the design's evaluation costs dominate, and a shorter run would
 drop cases or traffic, so the time follows the machine and its load.
 
-In the whole ``make signoff`` at 9d3f39d (*Partition clocks on the routed
-wires, and the bank's proof after placement*), sign-off counted 33.3 s for
-the bank's A0 bench, which shared the machine with a run of continuous
-integration for part of it, 27.6 s for the bank's A1, 28.1 s for the top's
-A0 and 31.4 s for its A1; the filter's own bench took 1.2 s (A0) and 1.4 s
-(A1). Every level and stepping is under the 40 s target in that run, the
-bank's A0 by the least margin, 6.7 s.
+In the whole ``make signoff`` at d6a629c (*The top's GDS merge, and M1 to
+M3 spacing on the whole die*), sign-off counted 31.2 s for the bank's A0
+bench, 27.8 s for the bank's A1, 28.1 s for the top's A0 and 33.1 s for its
+A1; the filter's own bench took 1.4 s (A0) and 1.1 s (A1). Every level
+and stepping is under the 40 s target in that run, the top's A1 by the
+least margin, 6.9 s.
 
 Directed cases
 --------------
@@ -946,7 +945,9 @@ counts. Each check writes one line, ``KEY pass: ...`` or ``KEY fail: ...``,
 to ``build/checks/KEY.txt``. A check that ends without that line, or cannot
 read its input, fails. A failing check whose key stands in the pending list
 of sign-off (keys without a colon) is a listed miss, and a passing check
-whose key is still listed fails as a stale row.
+whose key is still listed fails as a stale row. A row whose reason starts
+with ``tool:`` names what sign-off cannot judge and the checks that stand in
+for it: those must pass, and the row stays while they stand in.
 
 ================  ===================  ==========================================================
 Key               Levels               Rule
@@ -966,16 +967,37 @@ Key               Levels               Rule
                                        a spare two-input gate.
 ``ir_split``      all                  On each rail, the top's static drop and that of the worst
                                        partition add up to at most 3%.
+``metal_gaps``    every level          No two facing edges of M1, M2 or M3 closer than 18 nm, the
+                                       least spacing of the kit's manual for any edge lengths, on
+                                       the level's whole final GDS.
+``tip_gaps``      every level          The manual's tip spacings on M1 to M3 on the whole final
+                                       GDS: 25 nm between an edge of 36 nm or less and a longer
+                                       one (S.2), 27 nm between two edges of 24 to 36 nm (S.3),
+                                       31 nm where both are shorter, or one is under 24 nm
+                                       (S.4, S.5).
 ================  ===================  ==========================================================
 
 A layout check is keyed by its level (``spares.hn_bank``) and run alone by
 ``make check-spares-hn_bank``, the others by ``make check-KEY``.
 
-``make own-checks-a1`` runs ``flat_timing``, ``clock_levels`` and ``ir_split``
-again for A1, into ``build/checks-a1``. The flat timing then reads the A1
-partitions' netlists and parasitics, and the drop split the whole A1 runs of
-the three levels. The layout checks are not run again, since A1 adds and
-moves no instance.
+``make own-checks-a1`` runs ``flat_timing``, ``clock_levels``, ``ir_split``,
+``metal_gaps`` and ``tip_gaps`` again for A1, into ``build/checks-a1``. The
+flat timing then reads the A1 partitions' netlists and parasitics, the drop
+split the whole A1 runs of the three levels, and the spacing checks the A1
+GDS of each level. The checks on the databases are not run again, since A1
+adds and moves no instance.
+
+The spacing checks stand in for what sign-off's drc does not judge. It runs
+the flow's deck, whose M1 to M3 spacing rules drop each marker that touches
+an edge of a length class other than the rule's, so that a gap between a
+short and a long edge is never reported, nor a gap between long edges beside
+a line end; and it reads a sample of the windows of a die larger than 36 of
+them. ``flow/checks/metal_gaps.py`` measures every facing pair of edges of
+the merged metal, projected onto each other, in tiles of 40 um that each see
+0.2 um of their neighbours, so that an edge that reaches into a tile keeps
+its length class. Corner-to-corner spacing and every other rule are left to
+the deck. The gaps of a failing check are listed, one a line, in
+``build/checks/KEY.places``.
 
 Flat timing reads the final netlist of every level, the top's parasitics and
 each partition's under its instance, with the macros by their Liberty and
@@ -1037,4 +1059,10 @@ Target                   Bad input
 ``fault-spares``         the bank's database with the spare flip-flops of the two west
                          columns moved to the east edge
 ``fault-ir_split``       the top's sign-off report with 3 points more drop on VDD
+``fault-metal_gaps``     the filter's GDS with the M3 of its ``VIA23_1_2_36_36`` vias
+                         widened from 54 to 90 nm, as the top's vias of that name are
+                         drawn
 =======================  ==============================================================
+
+``tip_gaps`` fails on the real layouts of every level, so it has no bad copy
+of its own.

@@ -633,3 +633,33 @@ variants in the build folder and changed no committed setting.
      - n/a
      - 0
      - n/a
+   * - :doc:`top_gds_merge`
+     - hn_bank
+     - A0 on d6a629c
+     - make signoff, A0 and A1 (PASS)
+     - +14.6
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - n/a
+   * - :doc:`top_gds_merge`
+     - hn_filter
+     - A0 on d6a629c
+     - make signoff, A0 and A1 (PASS)
+     - +13.4
+     - 0
+     - +3.6
+     - n/a
+     - 0
+     - n/a
+   * - :doc:`top_gds_merge`
+     - hn_slice
+     - A0 on d6a629c
+     - make signoff, A0 and A1 (PASS)
+     - +28.8
+     - 0
+     - +4.6
+     - n/a
+     - 0
+     - n/a
